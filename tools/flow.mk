@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Tool command lines for synthesis and layout
+# ----------------------------------------------------------------------------
+
+# Synthesis into folder $(1), with its log there and a summary on the console.
+synthesize = gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
+    || { tail -20 $(1)/synth.log; exit 1; }; \
+    grep -E "FLOW-040|^cells|^area|^cpu" $(1)/synth.log
+
+# One layout stage: script $(1), log $(2).
+layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
+    || { tail -20 $(2); exit 1; }
