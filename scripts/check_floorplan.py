@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_floorplan.py  Placed design against the floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+UTILIZATION = 0.62
+# Placement repair adds buffers on top of the synthesized area that sized the
+# core, so the placed figure may lie above the target by this much.
+UTILIZATION_BELOW = 0.01
+UTILIZATION_ABOVE = 0.08
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.02
+HALO_UM = 40.0
+SCAN_CHAINS = 16
+SCAN_BALANCE = 0.10
+SIGNAL_LAYERS = "Metal1-Metal5"
+LOCKUP_CELL = "sg13g2_dllrq_1"
+
+SIDES = [
+    (re.compile(r"^(mod_.*|clk_mod|rst_mod_n)$"), "west"),
+    (re.compile(r"^(bb_.*|clk_bb|rst_bb_n)$"), "east"),
+    (re.compile(r"^(scan_.*|clk_scan)$"), "south"),
+]
+CAPTURE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+DELAY = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+FIFO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        site = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "SITE" and name is None:
+                    site = words[1]
+                elif words[0] == "SIZE" and name is None and site is not None:
+                    masters["site:" + site] = {"size": (float(words[1]), float(words[3])), "block": False,
+                                               "outputs": set()}
+                    site = None
+                elif words[0] == "MACRO" and len(words) == 2:
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set()}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    masters[name]["block"] = words[1] == "BLOCK"
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
+                    masters[name]["outputs"].add(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return masters
+
+
+def statements(handle, end):
+    text = []
+    for line in handle:
+        if line.startswith("END " + end):
+            break
+        text.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["dbu"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "ROW":
+                design["rows"].append((float(words[3]), float(words[4]), words[2],
+                                       int(words[7]), int(words[9]), float(words[11])))
+            elif words[0] == "COMPONENTS":
+                for statement in statements(handle, "COMPONENTS"):
+                    parts = statement.split()
+                    name, master = unescape(parts[1]), parts[2]
+                    place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+                    halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", statement)
+                    design["components"][name] = {
+                        "master": master,
+                        "place": (float(place.group(2)), float(place.group(3))) if place else None,
+                        "orient": place.group(4) if place else None,
+                        "halo": tuple(float(value) for value in halo.groups()) if halo else None,
+                    }
+            elif words[0] == "PINS":
+                for statement in statements(handle, "PINS"):
+                    name = unescape(statement.split()[1])
+                    if re.search(r"\+ USE (POWER|GROUND)", statement):
+                        continue
+                    place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+                    design["pins"][name] = (float(place.group(2)), float(place.group(3))) if place else None
+            elif words[0] == "NETS":
+                for statement in statements(handle, "NETS"):
+                    name = unescape(statement.split()[1])
+                    body = statement.split("+")[0]
+                    design["nets"][name] = [(unescape(inst), pin) for inst, pin in
+                                            re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+    return design
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def item(self, name, passed, figure):
+        print(f"{'pass' if passed else 'MISS'}  {name:<26} {figure}")
+        if not passed:
+            self.misses += 1
+
+
+def check_outline(design, masters, settings, report):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    aspect = width / height
+    report.item("aspect", width > height and abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                f"{width:.1f} x {height:.1f} um, {aspect:.3f}:1 (target {ASPECT}:1, long side east-west)")
+
+    margin_x = float(settings["core_margin_x"]) * dbu
+    margin_y = float(settings["core_margin_y"]) * dbu
+    core = (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    area = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            report.item("masters", False, f"no LEF for {component['master']}")
+            return
+        if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        area += master["size"][0] * master["size"][1]
+    utilization = area / core_area
+    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
+    report.item("utilization", low <= utilization <= high,
+                f"{100 * utilization:.1f}% of {core_area:.0f} um2 (target {100 * UTILIZATION:.0f}%, "
+                f"placed {100 * low:.0f} to {100 * high:.0f}%)")
+    return core
+
+
+def check_macros(design, masters, core, report):
+    dbu = design["dbu"]
+    macros = {name: component for name, component in design["components"].items()
+              if masters[component["master"]]["block"]}
+    report.item("macro count", len(macros) == 10, f"{len(macros)} macros")
+
+    halo = HALO_UM * dbu
+    short = [name for name, component in macros.items()
+             if component["halo"] is None or min(component["halo"]) < halo]
+    report.item("macro halos", not short, f"{len(macros) - len(short)} of {len(macros)} with {HALO_UM:.0f} um"
+                + (f"; short: {', '.join(short[:3])}" if short else ""))
+
+    boxes = []
+    for name, component in macros.items():
+        width, height = masters[component["master"]]["size"]
+        x, y = component["place"]
+        boxes.append((name, x - halo, y - halo, x + width * dbu + halo, y + height * dbu + halo))
+    intruders = 0
+    for name, component in design["components"].items():
+        if name in macros or component["place"] is None:
+            continue
+        width, height = masters[component["master"]]["size"]
+        x, y = component["place"]
+        cx, cy = x + width * dbu / 2, y + height * dbu / 2
+        if any(box[1] < cx < box[3] and box[2] < cy < box[4] for box in boxes):
+            intruders += 1
+    report.item("macro keep-out", intruders == 0, f"{intruders} cells inside a halo")
+
+    wrong = []
+    core_y0, core_y1 = core[1], core[3]
+    middle = (core_y0 + core_y1) / 2
+    for name, component in macros.items():
+        master = component["master"]
+        height = masters[master]["size"][1] * dbu
+        x, y = component["place"]
+        north = y + height / 2 > middle
+        if master in (CAPTURE, FIFO):
+            on_edge = abs(y + height - core_y1) < 1 if north else abs(y - core_y0) < 1
+            expected = "N" if north else "FS"
+            if not on_edge:
+                wrong.append(f"{name} off its row")
+        else:
+            expected = "FS" if north else "N"
+        if component["orient"] != expected:
+            wrong.append(f"{name} {component['orient']} (expected {expected})")
+    report.item("macro orientation", not wrong, "north row R0, south row MX, delay lines facing out"
+                + (f"; {'; '.join(wrong[:3])}" if wrong else ""))
+
+
+def channel_of(name):
+    match = re.match(r"mod_(code1|code2|dither|level)\[(\d+)\]$", name)
+    if not match:
+        return None
+    per_channel = {"code1": 32, "code2": 24, "dither": 8, "level": 8}[match.group(1)]
+    return int(match.group(2)) // per_channel
+
+
+def check_pins(design, report):
+    x0, y0, x1, y1 = design["die"]
+    misplaced = []
+    sides = {}
+    for name, place in design["pins"].items():
+        if place is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        x, y = place
+        distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        side = min(distances, key=distances.get)
+        sides[name] = side
+        expected = next((want for pattern, want in SIDES if pattern.match(name)), None)
+        if expected is None:
+            misplaced.append(f"{name} has no side")
+        elif side != expected:
+            misplaced.append(f"{name} on {side}")
+    report.item("pin sides", not misplaced, f"{len(design['pins'])} pins"
+                + (f"; {', '.join(misplaced[:4])}" if misplaced else ""))
+
+    west = [place[1] for name, place in design["pins"].items() if sides.get(name) == "west"]
+    clock = design["pins"].get("clk_mod")
+    report.item("clk_mod entry", clock is not None and clock[1] == min(west),
+                "southern end of the west edge")
+
+    east = [place[1] for name, place in design["pins"].items() if sides.get(name) == "east"]
+    clock = design["pins"].get("clk_bb")
+    middle = (y0 + y1) / 2
+    report.item("clk_bb entry", clock is not None and abs(clock[1] - middle) < 0.05 * (y1 - y0),
+                "middle of the east edge")
+
+    spans = {}
+    for name, place in design["pins"].items():
+        channel = channel_of(name)
+        if channel is not None:
+            low, high = spans.get(channel, (place[1], place[1]))
+            spans[channel] = (min(low, place[1]), max(high, place[1]))
+    ordered = all(spans[channel][0] > spans[channel + 1][1] for channel in range(len(spans) - 1))
+    report.item("channel order", bool(spans) and ordered, f"{len(spans)} channels north to south")
+
+
+def check_chains(design, masters, report):
+    loads = {}
+    drivers = {}
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                continue
+            master = masters[design["components"][inst]["master"]]
+            if pin in master["outputs"]:
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    def domain(net, depth=0):
+        driver = drivers.get(net)
+        if driver is None or depth > 64:
+            return "unknown"
+        inst = driver[0]
+        master = design["components"][inst]["master"]
+        if "clk_mod_mux" in inst:
+            return "clk_mod"
+        if "clk_bb_mux" in inst:
+            return "clk_bb"
+        if master == "sg13g2_slgcp_1":
+            return domain(net_of.get((inst, "CLK")), depth + 1)
+        if master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            return domain(net_of.get((inst, "A")), depth + 1)
+        return "unknown"
+
+    # Loads of a net, through the buffers that placement repair put on it.
+    def reached(net, depth=0):
+        found = []
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                found.append((inst, pin))
+                continue
+            master = design["components"][inst]["master"]
+            if (inst, pin) == drivers.get(net):
+                continue
+            if master.startswith("sg13g2_buf_") and pin == "A" and depth < 64:
+                found.extend(reached(net_of.get((inst, "X")), depth + 1))
+            else:
+                found.append((inst, pin))
+        return found
+
+    lengths = []
+    faults = []
+    for chain in range(SCAN_CHAINS):
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        end = ("PIN", f"scan_out[{chain}]")
+        flops = []
+        previous_domain = None
+        through_lockup = False
+        while net is not None and end not in reached(net):
+            step = [(inst, pin) for inst, pin in reached(net)
+                    if inst != "PIN" and (pin == "SCD" or design["components"][inst]["master"] == LOCKUP_CELL)]
+            if len(step) != 1:
+                faults.append(f"chain {chain} breaks after {len(flops)} flops")
+                net = None
+                break
+            inst, pin = step[0]
+            if design["components"][inst]["master"] == LOCKUP_CELL:
+                through_lockup = True
+            else:
+                clock = domain(net_of.get((inst, "CLK")))
+                if previous_domain is not None and clock != previous_domain and not through_lockup:
+                    faults.append(f"chain {chain} changes from {previous_domain} to {clock} without a lockup latch")
+                previous_domain = clock
+                through_lockup = False
+                flops.append(inst)
+            net = net_of.get((inst, "Q"))
+        if net is None:
+            if not any(fault.startswith(f"chain {chain} ") for fault in faults):
+                faults.append(f"chain {chain} does not reach {end[1]}")
+            continue
+        lengths.append(len(flops))
+        last = flops[-1] if flops else ""
+        if "sync" in last.lower():
+            following = [inst for inst, pin in reached(net) if pin == "D" and "sync" in inst.lower()]
+            if following:
+                faults.append(f"chain {chain} ends on the synchronizer stage {last}")
+
+    report.item("scan chains", not faults and len(lengths) == SCAN_CHAINS,
+                f"{len(lengths)} of {SCAN_CHAINS} traced" + (f"; {'; '.join(faults[:3])}" if faults else ""))
+    if lengths:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        report.item("scan balance", spread <= SCAN_BALANCE,
+                    f"{min(lengths)} to {max(lengths)} flops, spread {100 * spread:.1f}% "
+                    f"(limit {100 * SCAN_BALANCE:.0f}%)")
+
+
+def check_settings(settings, report):
+    checks = [
+        ("core_utilization", lambda value: abs(float(value) - UTILIZATION) < 1e-9, f"{UTILIZATION}"),
+        ("aspect_ratio", lambda value: abs(float(value) - ASPECT) < 1e-9, f"{ASPECT}"),
+        ("macro_halo", lambda value: float(value) >= HALO_UM, f">= {HALO_UM:.0f}"),
+        ("scan_chains", lambda value: int(value) == SCAN_CHAINS, f"{SCAN_CHAINS}"),
+        ("scan_balance", lambda value: float(value) <= SCAN_BALANCE, f"<= {SCAN_BALANCE}"),
+        ("signal_layers", lambda value: value == SIGNAL_LAYERS, SIGNAL_LAYERS),
+        ("clock_layers", lambda value: layer_range_inside(value, SIGNAL_LAYERS), f"within {SIGNAL_LAYERS}"),
+    ]
+    for name, test, target in checks:
+        value = settings.get(name)
+        try:
+            passed = value is not None and test(value)
+        except ValueError:
+            passed = False
+        report.item(f"setting {name}", passed, f"{value} (target {target})")
+
+
+def layer_range_inside(value, outer):
+    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    low, high = value.split("-")
+    outer_low, outer_high = outer.split("-")
+    return order.index(outer_low) <= order.index(low) <= order.index(high) <= order.index(outer_high)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    arguments = parser.parse_args()
+
+    masters = read_lef(arguments.lef)
+    design = read_def(arguments.def_file)
+    settings = read_settings(arguments.settings)
+    report = Report()
+
+    check_settings(settings, report)
+    core = check_outline(design, masters, settings, report)
+    if core is not None:
+        check_macros(design, masters, core, report)
+    check_pins(design, report)
+    check_chains(design, masters, report)
+
+    if report.misses:
+        print(f"FLOORPLAN CHECK FAILED: {report.misses} misses")
+        return 1
+    print("FLOORPLAN CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# floorplan_settings_bad.tcl  Layout settings with two targets missed
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization   0.62
+set aspect_ratio       1.5
+set site_width         0.48
+set row_height         3.78
+set track_pitch_x      0.48
+set track_pitch_y      0.42
+set core_margin_x      20.16
+set core_margin_y      18.90
+set macro_halo         20.0
+set macro_gap          40.0
+set pin_layer_side     Metal3
+set pin_layer_bottom   Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set ring_width         5.0
+set ring_spacing       2.0
+set ring_offset        4.5
+set rail_width         0.44
+set top1_width         2.2
+set top1_pitch         50.4
+set top1_offset        12.6
+set top2_width         2.2
+set top2_pitch         50.4
+set top2_offset        12.6
+set sram_strap_width   1.8
+set sram_strap_pitch   12.6
+set sram_strap_offset  3.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers      Metal1-TopMetal1
+set clock_layers       Metal3-Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.68
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        16
+set scan_balance       0.10
+set lockup_cell        sg13g2_dllrq_1
+set tie_high_cell      sg13g2_tiehi
+set scan_cells         {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan_column_width  60.0
