@@ -346,12 +346,13 @@ def channel(code1, code2, weights, taps):
 
 
 def pack_words(samples):
-    """64-bit words at four channels, lane i holding channel i of one sample time."""
-    count = min(len(s) for s in samples)
+    """The bb_out sample words: groups of four sample times in N words, in channel order."""
+    count = min(len(s) for s in samples) // 4 * 4
+    stream = [int(s[m]) & 0xFFFF for m in range(count) for s in samples]
     words = []
-    for m in range(count):
+    for first in range(0, len(stream), 4):
         word = 0
-        for lane, s in enumerate(samples):
-            word |= (int(s[m]) & 0xFFFF) << (16 * lane)
+        for lane, value in enumerate(stream[first:first + 4]):
+            word |= value << (16 * lane)
         words.append(word)
     return words
