@@ -1,0 +1,222 @@
+==============================
+Goldcrest-DBE design review
+==============================
+
+1 Findings
+==========
+
+The plan was checked case by case before design work began, and every fault
+that could be shown with a failing case was fixed in it. Findings R1 to R13 come
+from the review of the first plan, R14 and R15 from a second review of the
+changed plan, and R16 from the trial synthesis that set the channel count to
+five. The findings are given in the table below. Severity is high where
+the block would give wrong data or fail a limit, medium where a margin or a
+corner case fails, and low where only the project's process is at risk.
+
+The last column gives the stage that first covers the finding. The trial
+netlist stage has the reference model, the RTL, the testbench, the constraints,
+the floorplan and placement. The full pass adds clock trees, routing and
+sign-off. Testbench runs are named by their ``test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Stage
+   * - R1
+     - The comb-integrator has a gain of 8^4 = 2^12 on a 16-bit input and
+       needs 28 bits. At 26 bits a steady input of 10,000 gives 40,960,000,
+       which reads as -26,148,864, so every input above 8,192 (-12 dBFS)
+       wraps.
+     - High
+     - States and combs are 28 bits wide.
+     - A full-scale step and a full-scale tone, compared bit-exact with the
+       model (``test=workload``, ``test=level``).
+     - Trial
+   * - R2
+     - A level word taken as the comb-integrator output saturated to 8 bits
+       reads 255 for any mean input above 1 LSB, so the gain control always
+       sees full scale.
+     - High
+     - The level word is bits 26 to 19 of the 28-bit magnitude, with the
+       overflow code saturated to 255.
+     - ``test=level`` sweeps the input over 40 dB, compares ``mod_level`` with
+       the model and asserts the latency of eight edges.
+     - Trial
+   * - R3
+     - A PRBS seeded with the channel number starts channel 0 at the all-zero
+       state, which it never leaves, so its weights walk to a rail with the
+       input offset. Seeds 1 and 2 are one step apart, so channels 1 and 2
+       send the same dither one phase apart.
+     - High
+     - Non-zero seeds about 2^23 / 5 steps apart from a table computed by the
+       model, and an assertion that no state is zero.
+     - Every run checks that each channel's dither toggles after reset.
+       ``test=calibration`` checks that the channels' dither sequences are
+       uncorrelated over 2^16 samples and converges on channel 0.
+     - Trial
+   * - R4
+     - With a modulator round trip of 8a + 3 samples, the dither of phase p
+       returns in phase (p + 3) mod 8, and for p = 5 to 7 in the next cycle.
+       An alignment in whole cycles pairs each phase with its own dither, the
+       expected correlation is zero and the weights never converge.
+     - Medium
+     - The alignment is counted in samples, 0 to 127, from a 128-sample
+       dither history across the cycle boundary.
+     - ``test=calibration`` with a round trip of 19 samples (8 x 2 + 3),
+       converging from the reset weight, in the model and the testbench.
+     - Trial
+   * - R5
+     - At 3 or 5 channels a sample time is not a whole word, and the stream
+       had no framing. One word dropped on a full FIFO moves every later
+       sample into another channel's lane until reset. At 5 channels the
+       samples load the link to 94%.
+     - High
+     - Groups of four sample times in N words, written or dropped whole and
+       marked by ``bb_out_first``. The link load for each channel count is
+       derived in the specification, section 5.
+     - ``test=overflow`` forces drops by back-pressure at N = 5 and checks the
+       lane order and DROP_COUNT after them.
+     - Trial
+   * - R6
+     - After a reset of ``clk_bb`` alone, a toggle handshake whose halves both
+       read 1 sees a change on the ``clk_mod`` side and runs a request that was
+       never sent. After a reset of ``clk_mod`` alone the last request runs
+       again.
+     - High
+     - Either reset clears both halves of the request and response handshakes,
+       and ``bb_in_ready`` stays low until both are idle.
+     - ``test=reset_bb`` and ``test=reset_mod`` assert each reset alone with a
+       request in flight and access the link in the first cycle after the
+       reset ends.
+     - Trial
+   * - R7
+     - ``bb_out_valid`` is high and ``bb_out_ready`` low when ``rst_mod_n``
+       is asserted alone. An asynchronous flush of the read side changes valid
+       and data at any point of the ``clk_bb`` cycle and withdraws a word that
+       was never accepted.
+     - Medium
+     - The read side flushes on a clocked request taken between words, the
+       presented word stays until accepted, and the write side waits for the
+       flush to be acknowledged.
+     - ``test=reset_mod`` holds ``bb_out_ready`` low across the reset and
+       checks that the presented word arrives unchanged and that no word
+       follows until the flush completes.
+     - Trial
+   * - R8
+     - Output n of a delay line reads input n - d. Holding the output for only
+       d samples lets the first output at d = 255 read address 255 before it
+       is written, which is unknown from a random start.
+     - Medium
+     - The output is 0 until d + 1 samples have been written since the reset
+       or the last write of DELAY.
+     - ``test=delay`` at d = 0 and d = 255 and with a delay change in
+       mid-traffic, from a random start state.
+     - Trial
+   * - R9
+     - Two capture and two delay-line SRAMs on one edge take 2 x 784.48 +
+       2 x 419.95 = 2,409 um before halos, and 3,112 um with a FIFO half, on
+       a core about 2,550 um wide.
+     - High
+     - Rows of two capture SRAMs and one FIFO half (2,351.79 um with 40 um
+       gaps) on the north and south edges, and the delay lines apart from
+       them in the east-middle column (R16 gives the arrangement at five
+       channels).
+     - The floorplan script and the floorplan check in CI. Global routing with
+       no overflow.
+     - Trial, routing in the full pass
+   * - R10
+     - With the interface registers near 2.0 ns of insertion at the slow
+       corner, two delay cells per modulator input meet the fast corner and
+       miss the slow one by about 0.18 ns. SRAM input hold is 0.84 to 1.02 ns
+       at the slow corner. With a balanced tree the hold buffers reach about
+       1.4% of the cell area before shift paths, near the 2% limit.
+     - Medium
+     - Each pin class is sized at its binding corner, the SRAM clock pins and
+       interface registers are in an early clock group, and the write masks
+       are tied.
+     - The hold report (hold-buffer area and typical-corner hold) on the
+       routed database, and sign-off hold at the slow and fast corners in both
+       modes.
+     - Full
+   * - R11
+     - Clock-to-output at the slow corner is 5.1 to 5.4 ns, and 5.26 x 1.05 +
+       0.32 + 0.2 leaves about 0.6 ns of the 6.666 ns cycle for skew, wire
+       and logic. A read multiplexer or a long wire after the pins fails.
+     - Medium
+     - Read data is registered beside the macro pins with no logic in front,
+       and the SRAMs are clocked early.
+     - Slow-corner timing of every SRAM read path after routing, listed in the
+       run records.
+     - Full
+   * - R12
+     - Eight operands through four 3:2 levels and a 28-bit carry-propagate add
+       take about 6.1 ns at the slow corner, and about 6.4 ns with 5% OCV,
+       which with 0.2 ns of uncertainty does not fit the 6.666 ns cycle.
+     - Medium
+     - The integrator states are kept in carry-save form, so the loop holds
+       compressors only.
+     - Placed slow-corner timing of the state registers, and random input
+       through the integrator compared with the model (``test=workload``).
+     - Trial
+   * - R13
+     - Only the locked ceiling of twice the estimate was quoted, but one
+       sign-off run on this machine fits about 150,000 synthesized cells at
+       130 nm, and a change of synthesis settings after the channel count is
+       fixed can move the count by a third.
+     - Low
+     - The channel count is fixed at a trial synthesis with the final
+       settings, and the synthesized count stays under 150,000.
+     - The cell count of every synthesis in the run table.
+     - Trial
+   * - R14
+     - A reset of ``clk_bb`` during a configuration write can leave a
+       half-loaded request payload that the ``clk_mod`` side then applies, so a
+       register that the reset does not touch is corrupted.
+     - High
+     - The request and response payload registers are not reset, and they are
+       loaded only with a new request or response after any flush has
+       finished.
+     - ``test=reset_write`` asserts ``rst_bb_n`` at several points of a write,
+       from between its header and data word to after its completion, and
+       checks that the register holds either its old or its new value.
+     - Trial
+   * - R15
+     - A channel whose clock is gated for an odd number of cycles keeps its own
+       half-band phase, which then lags the other channels by half an output
+       sample.
+     - High
+     - One decimation phase register at block level, outside every channel
+       clock gate, drives every channel, delay line and the packer.
+     - ``test=gating`` gates one channel for stretches of different lengths,
+       odd ones among them, and checks that its samples match the other
+       channels' after each stretch.
+     - Trial
+   * - R16
+     - At five channels the rows of R9 hold three capture SRAMs and a FIFO
+       half, 3 x 784.48 + 702.83 + 3 x 40 = 3,176.27 um. With its halo that
+       row forces a die of 3,256.80 x 2,173.50 um, 7.08 mm2, over the 7 mm2
+       limit and at 41% utilization against 62%.
+     - High
+     - The rows keep two capture SRAMs each, the middle channel's capture SRAM
+       stands alone at mid-height in the west-middle column, and the five delay
+       lines form one column in the east-middle. The die is 4.71 mm2 at 62.0%.
+     - The floorplan script and the floorplan check in CI. Global routing with
+       no overflow.
+     - Trial, routing in the full pass
+
+2 Coverage by stage
+===================
+
+At the trial netlist stage R1 to R8, R12, R14 and R15 are covered by the model,
+the RTL and the testbench, R9 and R16 by the floorplan, R12 also by placement,
+and R13 by synthesis. The first full pass covers the rest. R10 needs the
+clock trees and the routed database for the early group's offset, the insertion
+and skew at every corner, and the hold-buffer area. R11 needs routed
+slow-corner slack on the SRAM read paths, and R9 and R16 need global routing
+without overflow.

@@ -1,0 +1,729 @@
+==============================
+Goldcrest-DBE specification
+==============================
+
+1 Design
+========
+
+Goldcrest-DBE is the digital back end of a SMASH sigma-delta ADC on IHP SG13G2.
+Each channel's modulator delivers eight phases per 150 MHz ``clk_mod`` cycle,
+each phase a 4-bit first-stage code and a 3-bit second-stage code. The block
+recombines the two codes with a calibrated weight per phase, decimates by 16 in
+two stages, aligns the channels in time and streams 16-bit samples at 75 MS/s
+per channel to baseband over a 64-bit link on ``clk_bb``. A background
+correlator per phase keeps the weights calibrated against a PRBS dither that
+the block sends back to the modulators, and an 8-bit level word per channel
+feeds the front end's gain control.
+
+The block has five channels and is implemented flat as one level,
+``goldcrest_dbe``, with twelve SRAM macros. The ports, registers, packets and the outcome of
+colliding requests are given in the Goldcrest-DBE interface document, which
+this specification does not repeat.
+
+1.1 Channel count
+-----------------
+
+The parameter ``NUM_CHANNELS`` (N) is the only sizing parameter. Its legal
+range is 2 to 5, and it is fixed at a trial synthesis with the final synthesis
+settings (register policy, mapping and clock gating) to the value whose cell
+count comes nearest 105,000, because a later change of settings can move the
+count by a third. The synthesized count must stay under 150,000 cells. The
+trial synthesis at the mission clock and the slow corner gives the figures in
+the table below.
+
+==================================  ==============  ==============
+Figure                              N = 4           N = 5
+==================================  ==============  ==============
+Synthesized cells                   87,892          108,608
+Registers                           12,469          15,344
+Standard-cell area (um2)            1,334,156       1,646,851
+SRAM macros                         10              12
+==================================  ==============  ==============
+
+About 21,100 cells go with each channel and 3,600 with the block. N = 5 comes
+nearest 105,000, so N is 5. The rest of this specification gives its figures
+at N = 5, and the functional sections hold for every N.
+
+2 Number formats
+================
+
+Every datapath quantity is an integer. The formats are given in the table
+below.
+
+===================  ============  ========  ===========================================
+Quantity             Format        Width     Range
+===================  ============  ========  ===========================================
+code1 (pin)          unsigned      4         0 to 15, offset binary
+code2 (pin)          unsigned      3         0 to 7, offset binary
+c1 = code1 - 8       signed        4         -8 to 7 (the MSB of code1 inverted)
+c2 = code2 - 4       signed        3         -4 to 3 (the MSB of code2 inverted)
+weight w_p           unsigned      12        0 to 4095, reset value 256
+dither d             one bit       1         1 means +1, 0 means -1
+recombined x         signed        16        -32,764 to 26,621
+accumulator acc_p    signed        32        below 2^31 in magnitude
+CIC output u         signed        28        magnitude at most 134,201,344 (< 2^27)
+level word           unsigned      8         0 to 255
+half-band tap g_i    signed        18        g_15 = 65,536
+sample s             signed        16        saturated to -32,768 to 32,767
+===================  ============  ========  ===========================================
+
+3 Function
+==========
+
+All datapath logic of a channel runs on ``clk_mod``. The edges of ``clk_mod``
+after ``rst_mod_n`` rises are numbered e1, e2 and so on. The datapath leaves
+reset at e3, and the phase data captured at e(3 + j) is input cycle j. Sample
+m = 8j + p is phase p of input cycle j, and every sequence below is 0 for a
+negative index.
+
+3.1 Phase capture
+-----------------
+
+The input registers take the 56 code bits of a channel at every edge, ungated.
+Conversion to two's complement inverts the MSB of each code, which gives c1 and
+c2 (section 2). The input registers feed the recombination and the capture
+memory.
+
+3.2 Dither
+----------
+
+Each channel has one PRBS-23 (x^23 + x^18 + 1) in Fibonacci form. One step is:
+
+.. code-block:: text
+
+   b = s[22] ^ s[17]
+   s = {s[21:0], b}
+
+and the bit of the step is b. The state advances eight steps per cycle, and
+phase p of the cycle gets the bit of step p (step 0 first). The state resets to
+the channel's seed SEED[c]. SEED[0] is the all-ones state, and SEED[c] lies
+1,677,721 c steps further along the sequence, which is about 2^23 / 5. The
+reference model computes the seeds and generates them into the package
+``dbe_pkg`` (``rtl/dbe_pkg.sv``, array ``PRBS_SEED``), which names its
+generator. The RTL asserts that no state is ever all zero.
+
+``mod_dither`` is 0 in reset. After each edge from e3 on, the state advances
+eight steps and ``mod_dither`` takes the eight new bits. The dither index
+n = 8j + p names phase p of the word presented after edge e(3 + j), so d[n] is
+defined for n >= 0 and d[n] = 0 for n < 0.
+
+3.3 Recombination
+-----------------
+
+For phase p of input cycle j the recombined sample is
+
+.. code-block:: text
+
+   x[m] = c1 * 2^11 + w_p * c2,        m = 8j + p
+
+in 16-bit two's complement. The sum never overflows, because its range is
+-32,764 to 26,621.
+
+3.4 Background correlator
+-------------------------
+
+Each phase p has its own correlator. Over a calibration period of 2^16 cycles it
+accumulates
+
+.. code-block:: text
+
+   acc_p = acc_p + (d[m - ALIGN] ? x[m] : -x[m])
+
+in 32 bits, where ALIGN is the 7-bit alignment in samples (0 to 127). The
+alignment is counted in samples, so the dither bit for a phase can come from
+another phase of an earlier cycle, which a modulator round trip that is not a
+multiple of eight needs. The magnitude of acc_p stays below 2^16 * 32,764,
+which is less than 2^31.
+
+At the end of each period, if calibration is enabled and not frozen, every
+weight steps against the sign of its accumulator:
+
+.. code-block:: text
+
+   w_p = w_p - STEP   if acc_p > 0
+   w_p = w_p + STEP   if acc_p < 0
+   w_p unchanged      if acc_p = 0
+
+saturating to 0 and 4095, after which every accumulator is cleared. The period
+counter and accumulators are reset by the ``clk_mod`` reset and run only while
+the correlator bank's clock runs, that is while the channel and its calibration
+are both enabled. A register write to a weight in the cycle of a step wins, and
+the step of that phase is lost.
+
+In the RTL the bank edge at e(6 + j) accumulates input cycle j. A 16-bit count
+numbers the bank edges of a period. The edge with count 0, which is the first
+edge of a period, steps the weights by the previous period's sums and restarts
+every accumulator with its own term in the same edge, which is the behaviour
+above. The first period after reset ends with sums of 0, so it steps nothing.
+ALIGN is read at the accumulating edge, so a new value applies from the next
+bank edge after the register write.
+
+The reference model's behavioural modulator injects the dither so that this sign
+convention converges. A dither bit of 1 lowers the first-stage decision level,
+and the dither returns after a round trip of 19 samples (8 x 2 + 3), so
+ALIGN = 19 is the correct alignment for the model's stimulus.
+
+3.5 Comb-integrator decimator
+-----------------------------
+
+The fourth-order comb-integrator decimates by 8 and yields one output per cycle.
+Output k is exactly
+
+.. code-block:: text
+
+   u[k] = sum over i = 0..28 of h_i * x[8k + 7 - i]
+
+where h_i are the coefficients of (1 + z^-1 + ... + z^-7)^4, which sum to 4096.
+u is 28 bits wide and never wraps. The four integrator states advance eight
+samples per cycle in one block update. The input terms are summed in a
+feed-forward pipeline, and only the state update closes the loop. The states
+are held in carry-save form, so the loop contains compressors only and the
+28-bit carry-propagate add sits in the output pipeline. The four combs then run
+at one sample per cycle.
+
+The RTL keeps four scaled states instead of the plain integrator states I1 to
+I4, as listed below. Each adds only the state below it, shifted by 3, 4 or
+2 bits, and one feed-forward term, so the loop is three full-adder levels deep.
+The output is the fourth difference of the last state, which is exactly u[k].
+
+.. code-block:: text
+
+   sigma1 = I1                          19 bits
+   sigma2 = I2 + 9 I1                   22 bits
+   sigma3 = 2 I3 + 9 I2 + 30 I1         26 bits
+   sigma4 = I4                          28 bits
+
+3.6 Level detector
+------------------
+
+The level word of CIC output k is
+
+.. code-block:: text
+
+   lvl[k] = 255                     if |u[k]| >= 2^27
+   lvl[k] = (|u[k]| >> 19) & 255    otherwise
+
+that is bits 26 to 19 of the magnitude. Note that the magnitude stays below 2^27 for
+every input (section 2), so the saturated case is unreachable and is kept only
+as a guard. The level word for CIC output k, whose last sample x[8k + 7] was
+captured at edge e(3 + k), is presented on ``mod_level`` after edge
+e(3 + k + 8). ``mod_level`` is 0 in reset.
+
+3.7 Half-band decimator
+-----------------------
+
+The half-band filter has 31 taps g_0 to g_30. They are symmetric, g_15 is 2^16,
+every other odd tap is 0, and the even taps are signed integers of at most 18
+bits, designed by the reference model so that the taps sum to exactly 2^17.
+That leaves nine distinct values. The taps are generated into ``dbe_pkg``
+beside the seeds. They are a least-squares design with a passband to 0.175 of
+the 150 MS/s input rate (26.25 MHz), where the gain lies between -0.0021 and
++0.0013 dB, and a stopband from 0.325 (48.75 MHz) below -72.5 dB. Output m is
+
+.. code-block:: text
+
+   s[m] = sat16((sum over i = 0..30 of g_i * u[2m + 1 - i] + 2^28) >>> 29)
+
+which rounds half up and saturates to 16 bits. The gain from x to s is exactly
+1 at DC, because 4096 * 2^17 = 2^29. One output is produced every second cycle.
+
+3.8 Channel enable and decimation phase
+---------------------------------------
+
+Bit c of CHANNEL_ENABLE stops the gated clock of channel c, which holds the
+recombination, correlators, comb-integrator and half-band state. The input
+registers, the dither generator and the capture path are not gated. A disabled
+channel's samples to its delay line are 0.
+
+The half-band decimation phase is one toggle register at block level, outside
+every channel clock gate and reset by the ``clk_mod`` reset. Every channel, every
+delay line and the packer take the output cycle from it, so a channel that is
+gated for an odd number of cycles is never shifted by half an output sample
+against the others. Each channel's ``sample_valid`` pulse comes from this
+register and is present in every channel, enabled or not.
+
+3.9 Delay line
+--------------
+
+Each channel has a 256 x 16 two-port SRAM. Port A writes on the cycle at which
+the half-band output appears, and port B reads on the other cycle, so the two
+ports never meet in one cycle. The delay d is 0 to 255 samples. Output n is
+s[n - d] once d + 1 samples have been written since the reset or the last write
+of DELAY, and 0 before that, so no unwritten word is ever read.
+
+3.10 Capture memory
+-------------------
+
+Each channel has a 256 x 64 single-port SRAM on ``clk_mod``. A capture writes
+one word per cycle for 256 consecutive input cycles, 2,048 samples of both
+codes with the dither. The word format, arming and reads are given in the
+interface document, section 6.
+
+3.11 Packer, FIFO and link
+--------------------------
+
+The packer packs four consecutive sample times of all channels into a group of
+N 64-bit words and writes whole groups into a 256 x 64 asynchronous FIFO,
+built from two 256 x 32 two-port SRAMs with port A writing on ``clk_mod`` and
+port B reading on ``clk_bb``. A group is written only if N words are free at
+its first word, and is otherwise dropped whole and counted. The link parses
+configuration packets from ``bb_in``, crosses each request to ``clk_mod``, and
+returns read responses on ``bb_out`` between groups. One request is in flight
+at a time. The formats and ordering rules are given in the interface document,
+sections 3 and 5.
+
+4 Pipeline and latency
+======================
+
+Every datapath path is single-cycle and no multicycle path is used in
+functional mode. The level word is presented eight edges after the capture
+edge, through nine register stages counting the input registers. The
+front end's gain control allows 12, which leaves three cycles. The planned
+stages are listed in the table below.
+
+=======  =====================  ==================================================
+Stage    Edge                   Content
+=======  =====================  ==================================================
+1        e(3 + k)               Input registers (capture edge of cycle k)
+2        e(3 + k + 1)           Code conversion and weight product
+3        e(3 + k + 2)           Recombined samples x
+4, 5     e(3 + k + 3), + 4      Integrator input terms
+6        e(3 + k + 5)           Integrator state update (carry-save)
+7, 8     e(3 + k + 6), + 7      Carry-propagate add and combs
+9        e(3 + k + 8)           Level word, output register of ``mod_level``
+=======  =====================  ==================================================
+
+The split between stages 4 to 8 may move in the RTL. The latency of eight edges
+is exact and is asserted by the testbench.
+
+The half-band output s[m] leaves the channel after edge e(14 + 2m), with a
+``sample_valid`` pulse in that cycle. The first five pulses after reset, after
+e4 to e12, carry s[-5] to s[-1], which are exactly 0. The top does not pass
+them to the packer, so sample time 0 carries s[0] and groups are aligned to it.
+The first group sent is the first whole group that starts after the link flush
+of the reset has completed.
+
+5 Throughput
+============
+
+Each channel takes eight samples per cycle, 1.2 GS/s, and the two decimation
+stages divide by 16, which gives one 16-bit sample every second cycle, 75 MS/s.
+A group of four sample times takes eight ``clk_mod`` cycles and N words, so
+sample words need 18.75 N million words per second. The link moves one word per
+``clk_bb`` cycle, 100 million words per second. The load and the time for which
+``bb_out_ready`` can stay low before the first drop from an empty FIFO are
+given in the table below.
+
+=====  ===============  =========  ==================================
+N      Sample words     Load       Empty FIFO to first drop
+=====  ===============  =========  ==================================
+2      37.5 M/s         37.5%      6.8 us
+3      56.25 M/s        56.25%     4.6 us
+4      75 M/s           75%        3.4 us
+5      93.75 M/s        93.75%     2.7 us
+=====  ===============  =========  ==================================
+
+Read responses use the spare words. At N = 5 the link has 6.25% to spare, so it
+tolerates almost no back-pressure and a full FIFO drains slowly.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the table below. ``clk_mod`` and ``clk_bb`` are
+asynchronous to each other.
+
+==============  ===========  =========================  ==============================================
+Clock           Period       Entry                      Domain
+==============  ===========  =========================  ==============================================
+``clk_mod``     6.666 ns     West edge, southern end    Capture, datapath, memories, FIFO write,
+                                                        registers
+``clk_bb``      10.0 ns      East edge, middle          FIFO read, link, response path
+``clk_scan``    20.0 ns      South edge                 Both trees in shift mode
+==============  ===========  =========================  ==============================================
+
+At each tree root a clock multiplexer (``dbe_clock_mux``, instances
+``u_clk_mod_mux`` and ``u_clk_bb_mux``) selects ``clk_scan`` when
+``scan_mode`` is 1. The clock gates are ``dbe_clock_gate`` around the kit cell
+``sg13g2_slgcp_1``, with the test enable on ``scan_en``. They are listed in the
+table below.
+
+==========================  ======================  ===============================================
+Gate                        Count                   Enable
+==========================  ======================  ===============================================
+Channel                     one per channel         CHANNEL_ENABLE bit
+Correlator bank             one per channel         Channel enable and calibration enable
+Capture memory control      one per channel         Capture busy or read pending
+==========================  ======================  ===============================================
+
+6.2 Clock-domain crossings
+--------------------------
+
+Every crossing between ``clk_mod`` and ``clk_bb`` goes through a two-stage
+synchronizer (``dbe_sync``), whose first-stage instance names contain ``sync``.
+Each crossing is bounded by a ``set_max_delay`` of one ``clk_mod`` period
+(6.666 ns) in both directions, with the hold check cut. The bound keeps the bits
+of a Gray pointer within one code step of each other and a payload ahead of its
+request. The crossings are listed in the table below.
+
+================================  ================  ==========================================
+Crossing                          Direction         Form
+================================  ================  ==========================================
+FIFO write pointer                mod to bb         Gray code
+FIFO read pointer                 bb to mod         Gray code
+Request and acknowledgement       bb to mod, back   Four-phase, payload held stable
+Response and acknowledgement      mod to bb, back   Four-phase, payload held stable
+Flush and acknowledgement         both ways         Four-phase
+Reset of each domain              both ways         Level
+================================  ================  ==========================================
+
+6.3 Resets
+----------
+
+``rst_mod_n`` and ``rst_bb_n`` are asynchronous and active low. Each is released
+through a two-stage reset synchronizer (``dbe_reset_sync``, asynchronous assert,
+synchronous release) in its own domain, at the second edge after the pin rises.
+While ``scan_mode`` is 1 the synchronized resets are held inactive.
+
+Each domain's reset is also synchronized into the other domain, so a reset of
+either domain flushes the packer, the output FIFO and both halves of the link's
+request and response handshakes. The handshakes are four-phase, with a level
+request and a level acknowledgement. The flush runs as follows:
+
+1. The flush controller on the ``clk_mod`` side is reset by ``rst_bb_n`` and
+   sees the ``clk_mod`` reset through a synchronizer. Either reset raises its
+   flush request, and the packer and the FIFO write side stop.
+2. The ``clk_bb`` side takes the flush at the first word boundary, when no word
+   is presented or the presented word is being accepted. It empties the FIFO
+   read side and the response slot and loads no further word. It also stops
+   loading words as soon as it sees the ``clk_mod`` reset itself.
+3. Once the ``clk_mod`` side is out of reset, the ``clk_bb`` side acknowledges.
+4. The ``clk_mod`` side drops its request, the ``clk_bb`` side drops the
+   acknowledgement and runs again, and the ``clk_mod`` side runs when it sees
+   the acknowledgement fall. The packer starts at the next group boundary.
+
+A ``clk_mod`` reset during a flush repeats it. ``bb_in_ready`` is high only
+while the ``clk_bb`` side runs and no request is in flight, so it is low
+during either reset and during the flush.
+
+A request crosses as follows. The ``clk_bb`` side holds the request payload in
+registers that are not reset and raises the request. The ``clk_mod`` side, only
+while it runs, copies the payload and performs the register access, then
+acknowledges. A read's response payload is loaded into registers that are not
+reset, again only while the link runs, and crosses back by its own handshake
+into a response slot on the ``clk_bb`` side, which sends it at the next group
+boundary. The request receiver on the ``clk_mod`` side is reset by ``rst_mod_n``
+alone. A write in flight when ``rst_bb_n`` asserts is therefore either
+completed with the held payload or never started, and a reset arriving during a
+configuration write cannot corrupt a register that it does not reset.
+
+A reset of ``clk_mod`` alone resets the registers, the datapath and the capture
+control, flushes the link and the FIFO, and restarts the sample times at s[0]. A
+reset of ``clk_bb`` alone keeps the registers and the datapath running, and
+flushes the link and the FIFO. What each case looks like at the ports is given
+in the interface document, section 7.
+
+6.4 Modes
+---------
+
+The block has two modes, both timed at the slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C) corners. They are listed in the table
+below.
+
+=========  ==============  ============  ===================================================
+Mode       ``scan_mode``   ``scan_en``   Clocks
+=========  ==============  ============  ===================================================
+func       0               0             ``clk_mod`` and ``clk_bb``, set by case analysis
+shift      1               1             ``clk_scan`` on both trees, nothing else defined
+=========  ==============  ============  ===================================================
+
+7 Memories
+==========
+
+Every memory is an IHP SG13G2 macro behind a wrapper. In the wrappers
+``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs are tied inactive, the
+byte masks are tied to ones, and the memory enables are forced low when
+``scan_mode`` is 1. Read data is registered in flops beside the macro pins with
+no logic in front, because clock-to-output at the slow corner is 5.1 to 5.4 ns
+of the 6.666 ns cycle. The macros are listed in the table below.
+
+==================  ===================================  ============================  =====  ===========================
+Use                 Macro                                Wrapper                       Count  Ports and clocks
+==================  ===================================  ============================  =====  ===========================
+Delay line          RM_IHPSG13_2P_256x16_c2_bm_bist      ``dbe_sram_2p_256x16``        N      A write, B read, clk_mod
+Capture memory      RM_IHPSG13_1P_256x64_c2_bm_bist      ``dbe_sram_1p_256x64``        N      clk_mod
+Output FIFO         RM_IHPSG13_2P_256x32_c2_bm_bist      ``dbe_sram_2p_256x32``        2      A write clk_mod, B read
+                                                                                              clk_bb
+==================  ===================================  ============================  =====  ===========================
+
+The FIFO's low half holds bits [31:0] and its high half bits [63:32].
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core follows from 62% utilization over cells and macros at an aspect ratio
+of 1.5 to 1, long side east-west. The macro area is taken from the LEF sizes,
+given in the table below for N = 5.
+
+==================  ==================  ================  =====  ================
+Macro               Size (um)           Area (um2)        Count  Total (mm2)
+==================  ==================  ================  =====  ================
+Capture 1P 256x64   784.48 x 118.78     93,181            5      0.4659
+Delay 2P 256x16     419.95 x 136.97     57,521            5      0.2876
+FIFO 2P 256x32      702.83 x 136.97     96,267            2      0.1925
+Total                                                     12     0.9460
+==================  ==================  ================  =====  ================
+
+The aspect ratio applies to the die, which adds a margin of 20.16 um on the east
+and west sides and 18.90 um on the north and south sides to the core. The core
+width is rounded up to the 0.48 um site and the height to the 3.78 um row, and
+it must hold the longer macro row (section 8.2) with a 40 um halo at its west
+end. The flops are counted at the size of their scan versions. The derivation
+is given below for the plan's estimate at four channels and for the trial
+synthesis at N = 5, which the synthesis at RTL freeze will replace.
+
+.. code-block:: text
+
+                           Estimate, N = 4   Trial, N = 5
+   cell area               1.900 mm2         1.870 mm2
+   macro area              0.795 mm2         0.946 mm2
+   core area at 62%        4.347 mm2         4.542 mm2
+   die width W from        (W - 40.32) * (W / 1.5 - 37.80) = core area
+   core width              2,562.24 um       2,618.40 um
+   macro row + halo        2,391.79 um       2,391.79 um
+   core height             1,701.00 um       1,735.02 um
+   rows of 3.78 um         450               459
+   die                     2,602.56 x        2,658.72 x
+                           1,738.80 um       1,772.82 um
+   die area                4.53 mm2          4.71 mm2
+   utilization             62.0%             62.0%
+
+The macro row fits with 226 um to spare, so the utilization sets the width. The
+die stays well under the 7 mm2 limit. After placement the trial holds 119,430
+cells at 64.2% utilization. The outline is frozen with the RTL.
+
+8.2 Placement of units and macros
+---------------------------------
+
+The data flow runs west to east in the four columns given in the table below.
+
+================  ===============================================================================
+Column            Contents
+================  ===============================================================================
+West, 250 um      Interface registers, input hold delay cells, dither and level outputs,
+                  ``clk_mod`` root
+West-middle       Recombination, correlators, comb-integrators and level detectors, with the
+                  capture SRAMs on the north and south edges and the middle channel's at
+                  mid-height
+East-middle       Half-band decimators, delay-line column, packer, FIFO write side, registers
+East              FIFO SRAMs, FIFO read side, link, ``clk_bb`` root
+================  ===============================================================================
+
+The channels lie north to south in the order of their west-edge pins. Channels
+0 and 1 lie in the north band, channel 2 in the middle band and channels 3 and 4
+in the south band. In general the north band holds channels 0 to N div 2 - 1,
+the south band the last N div 2 channels, and an odd count leaves one channel
+in the middle. The macros are drawn from the LEF sizes and placed as given in
+the table below.
+
+==========  ===============================================  ===========  ==================
+Group       Macros                                           Orientation  Size (um)
+==========  ===============================================  ===========  ==================
+North row   Capture ch0, capture ch1, FIFO low half          R0           2,351.79 long
+South row   Capture ch4, capture ch3, FIFO high half         MX           2,351.79 long
+Middle      Capture ch2                                      R0           784.48 x 118.78
+Delay       Column of delay lines ch0 to ch4, ch0 on top     MX and R0    419.95 x 844.85
+==========  ===============================================  ===========  ==================
+
+Each row is 2 x 784.48 + 702.83 um of macros with two 40 um gaps, listed from
+west to east. It ends flush with the east edge of the core, so the FIFO halves
+sit beside the ``clk_bb`` entry. The pins lie on a macro's lower edge in R0, so
+the north row in R0 and the south row in MX both face the core. The capture
+SRAM of the middle channel stands at mid-height with its halo just east of the
+250 um west column, facing south. The delay lines form one column of five with
+40 um gaps, centred in height, whose halo ends at the 250 um east column. Its
+upper two face north and the rest face south, so that no gap between them
+carries the pins of two macros. Every macro has a 40 um halo, and soft placement
+blockages cover the gaps between macros.
+
+8.3 Pins
+--------
+
+Pins are placed by interface, as given in the table below.
+
+==========  ==========================================================================
+Edge        Pins
+==========  ==========================================================================
+West        ``mod_*`` in channel order from north to south, ``rst_mod_n``, and
+            ``clk_mod`` at the southern end beside the divider
+East        ``bb_*``, ``clk_bb`` and ``rst_bb_n``
+South       ``scan_*`` and ``clk_scan``
+==========  ==========================================================================
+
+Signals route on Metal1 to Metal5.
+
+9 Clock trees
+=============
+
+9.1 Structure
+-------------
+
+Each tree has one root buffer beside its entry. The ``clk_mod`` tree has two
+groups. The early group holds the modulator interface registers and every SRAM
+clock pin on ``clk_mod``. The main group holds every other register and is
+balanced within 0.2 ns. The early group arrives about 0.4 ns before the main
+group at the slow corner, because input hold against the pin, SRAM input hold
+and SRAM read setup all gain from an earlier clock. The interface registers'
+offset from the mean arrival is listed as a pin-timing offset with this reason.
+The ``clk_bb`` tree is balanced as one group and holds the FIFO's port B clock.
+
+9.2 Insertion and skew budgets
+------------------------------
+
+The limits and the design targets at the slow corner are given in the table
+below.
+
+===============================  ============  =================  =================================
+Quantity                         Limit         Design target      Reason for the margin
+===============================  ============  =================  =================================
+``clk_mod`` insertion            3.0 ns        2.4 ns (main)      0.6 ns for OCV and detours
+``clk_mod`` early group          inside skew   main - 0.4 ns      Input and SRAM hold, read setup
+``clk_mod`` main group spread    inside skew   0.2 ns             Balanced group
+``clk_mod`` early group spread   inside skew   0.1 ns             Sinks near the root and in rows
+``clk_mod`` skew                 0.6 ns        0.55 ns            0.05 ns
+``clk_bb`` insertion             2.7 ns        2.0 ns             0.7 ns
+``clk_bb`` skew                  0.6 ns        0.2 ns             0.4 ns
+===============================  ============  =================  =================================
+
+The ``clk_mod`` insertion target follows from the longest route. From the
+southwest root to the FIFO in the northeast corner is about 2.62 + 1.74 =
+4.36 mm on the trial outline, and 2.4 ns at the slow corner leaves 0.6 ns to
+the limit. The skew
+target adds the early offset to half of each group's spread:
+
+.. code-block:: text
+
+   skew = 0.4 + 0.2 / 2 + 0.1 / 2 = 0.55 ns      limit 0.6 ns
+
+9.3 Interface budget at the pin
+-------------------------------
+
+The modulator interface is timed against the ``clk_mod`` edge at the pin. At the
+slow corner with 0.2 ns setup uncertainty and the 2.4 ns output delay, the time
+from the clock edge at the pin to the output pin is
+
+.. code-block:: text
+
+   6.666 - 0.2 - 2.4 = 4.07 ns
+
+and the launch insertion, the register's clock-to-output and the output path
+must fit in it. With the early group at about 2.0 ns, 2.07 ns remains for the
+flop and the path to the pin. For output hold, the same sum at the fast corner
+must exceed 0.4 ns plus the 0.05 ns hold uncertainty.
+
+At the fast corner, input hold requires
+
+.. code-block:: text
+
+   0.5 + t_input_path  >  L_capture + t_hold + 0.05
+
+where L_capture is the insertion at the interface register. The same inequality
+is checked at the slow corner, where the insertion grows faster than the delay
+cells' delay and which binds for the chosen delay cells (section 10). Input
+setup is not at risk, because the capture clock is late by the insertion:
+2.4 ns plus the input path must fit in 6.666 - 0.2 + L_capture - t_setup.
+
+9.4 SRAM read path
+------------------
+
+At the slow corner the macros' clock-to-output is 5.1 to 5.4 ns. With 5% OCV
+and a typical 5.26 ns,
+
+.. code-block:: text
+
+   6.666 - 5.26 * 1.05 - 0.32 - 0.2 = 0.62 ns
+
+remains for skew, wire and logic, where 0.32 ns is the capture flop's setup and
+0.2 ns the uncertainty. Read data is therefore registered beside the pins, and
+the early SRAM clock adds 0.4 ns to this margin. Paths into the SRAM inputs lose
+the same 0.4 ns, which they can afford at up to 1.0 ns of setup. The FIFO's read
+port is on the 10 ns ``clk_bb`` and is not critical.
+
+10 Hold budget
+==============
+
+Hold must be met in both modes at all three corners, with hold buffers under 2%
+of the standard-cell area. Each class of pin is sized at the corner that binds
+it, which is often the slow corner because insertion grows there faster than
+the hold time shrinks. The estimated hold buffers are given in the table below,
+with the delay cell ``sg13g2_dlygate4sd3_1`` at 16.33 um2 and shares of the trial
+standard-cell area at N = 5 (1.870 mm2). The SRAM input pins that are not tied
+are 75 per capture SRAM, 38 per delay line and 54 per FIFO half.
+
+===================================  ==========================  ============  ===========
+Pin class                            Basis                       Area (um2)    Share
+===================================  ==========================  ============  ===========
+Modulator inputs                     56N = 280 inputs, 3 cells   13,717        0.73%
+SRAM inputs, balanced tree           673 pins                    19,200        1.03%
+SRAM inputs, early group             673 pins                    under 4,800   under 0.26%
+Shift paths                          neighbouring flops          small
+Total with the early group                                       under 20,000  under 1.1%
+Budget, 2% of the cell area                                      37,397        2%
+===================================  ==========================  ============  ===========
+
+Three delay cells per modulator input are needed because at the slow corner
+each gives about 0.6 ns, against about 0.26 ns at the fast corner, while the
+interface registers sit near 2.0 ns of insertion. The early group is therefore
+part of the plan and not an option. The project's hold report gives the
+hold-buffer area and the typical-corner hold on every routed database.
+
+11 Power grid
+=============
+
+The grid uses Metal5, TopMetal1 and TopMetal2, and signals keep Metal1 to
+Metal5. Its parts are given in the table below.
+
+=====================  ===========  ==========  ==========  ==========================================
+Part                   Layer        Width (um)  Pitch (um)  Connection
+=====================  ===========  ==========  ==========  ==========================================
+Core ring              TopMetal1,   5.0                     4.5 um outside the core, 2.0 um spacing
+                       TopMetal2
+Cell rails             Metal1       0.44        3.78        Follow the rows, vias to TopMetal1
+Vertical straps        TopMetal1    2.2         50.4        Offset 12.6 um, to the ring
+Horizontal straps      TopMetal2    2.2         50.4        Offset 12.6 um, to the ring
+SRAM straps            Metal5       1.8         12.6        Across the SRAMs' Metal4 supply bars, vias
+                                                            up to TopMetal1
+=====================  ===========  ==========  ==========  ==========================================
+
+The ring and the top straps are the block's supply pins, where the chip grid
+lands on it, and the block is fed at its boundary rather than over every strap.
+Both SRAM supplies (``VDD!`` and ``VDDARRAY!``) join VDD. Static IR drop must
+stay within 3% of the supply on each rail. The block is one level, so the whole
+3% belongs to it.
+
+12 Scan
+=======
+
+The design has full scan with sixteen chains of equal length, balanced within
+10%. In the trial placement at N = 5 the 15,344 flops form chains of 958 to 960
+flops, a spread of 0.2%. Every flop is replaced by its scan version after the floorplan, and the
+chains are stitched by location after a first global placement. The flops are
+ordered in columns 60 um wide, walked up one column and down the next, and the
+chains are numbered west to east by their mean position to match the pin order
+on the south edge. The ``clk_bb`` flops are walked from west to east and the
+``clk_mod`` flops from east to west, so the one chain that joins the two domains
+does so where they meet. It has a lockup latch (``sg13g2_dllrq_1``) at the
+change, open while the launching clock is low, which gives the capture in the
+other tree half a cycle of hold.
+
+The first stage of a synchronizer is followed in its chain by its own second
+stage, so no chain ends on a first stage. While ``scan_mode`` is 1 the
+asynchronous resets are held inactive, the memory enables are forced low, and
+the clock multiplexers select ``clk_scan`` at both tree roots. In the RTL
+``scan_out`` is tied low, and the stitching connects the last flop of each chain
+to its port. ``scan_en`` reaches every scan flop through a buffer tree.
