@@ -8,8 +8,8 @@ Goldcrest-DBE design review
 The plan was checked case by case before design work began, and every fault
 that could be shown with a failing case was fixed in it. Findings R1 to R13 come
 from the review of the first plan, R14 and R15 from a second review of the
-changed plan, and R16 from the trial synthesis that set the channel count to
-five. The findings are given in the table below. Severity is high where
+changed plan, R16 from the trial synthesis that set the channel count to
+five, and R17 to R20 from a review of the five-channel floorplan. The findings are given in the table below. Severity is high where
 the block would give wrong data or fail a limit, medium where a margin or a
 corner case fails, and low where only the project's process is at risk.
 
@@ -205,18 +205,60 @@ sign-off. Testbench runs are named by their ``test`` argument.
      - High
      - The rows keep two capture SRAMs each, the middle channel's capture SRAM
        stands alone at mid-height in the west-middle column, and the five delay
-       lines form one column in the east-middle. The die is 4.71 mm2 at 62.0%.
+       lines stand in the east-middle with every pin edge facing open core
+       (R18). The die is 4.71 mm2 at 62.0%.
      - The floorplan script and the floorplan check in CI. Global routing with
        no overflow.
      - Trial, routing in the full pass
+   * - R17
+     - A core sized from the area before scan replacement misses 62%. Scan
+       adds 15,364 x 15 um2 = 0.23 mm2, so 1.88 mm2 of cells and 0.946 mm2 of
+       macros in a 4.20 mm2 core give 67.3% before any clock or hold buffer.
+     - High
+     - The floorplan counts every flop at its scan twin's area when it sizes
+       the core.
+     - The floorplan check in CI holds placed utilization to 62%.
+     - Trial
+   * - R18
+     - Every pin of the delay-line SRAM lies on one long edge. In a column of
+       five with 40 um gaps at least three pin edges face a gap that the halos
+       fill, so the read-data flops can't sit beside the pins and about 54
+       nets a macro escape sideways under the grid.
+     - Medium
+     - The delay-line SRAMs are placed so that every pin edge faces open core,
+       with at least 150 um of placeable space in front of it.
+     - The floorplan script and its check. Routed slow-corner slack on the
+       delay-line read paths (R11).
+     - Trial, routing in the full pass
+   * - R19
+     - The early clock group was counted as one clock pin a macro. The
+       delay-line SRAMs have two clock pins on ``clk_mod``, so 17 pins belong
+       to it, and a read port left in the main group loses 0.4 ns on a path
+       with about 0.9 ns of slack.
+     - Low
+     - The early group takes every SRAM clock pin on the ``clk_mod`` net (5
+       capture, 10 delay-line, 2 FIFO write).
+     - The clock-tree report of insertion by group at every corner.
+     - Full pass
+   * - R20
+     - The receiver die carries four modulators, so at five channels one
+       channel's 72 modulator pins have no source on that die.
+     - Low
+     - None in the block. The statement of work accepts two to five channels
+       and sizes the block by the channel count, and five comes nearest the
+       planned 105,000 cells. The integration notes state that the fifth
+       channel's pins need a source or a tie at the top.
+     - Integration notes.
+     - Trial
 
 2 Coverage by stage
 ===================
 
 At the trial netlist stage R1 to R8, R12, R14 and R15 are covered by the model,
-the RTL and the testbench, R9 and R16 by the floorplan, R12 also by placement,
-and R13 by synthesis. The first full pass covers the rest. R10 needs the
-clock trees and the routed database for the early group's offset, the insertion
-and skew at every corner, and the hold-buffer area. R11 needs routed
-slow-corner slack on the SRAM read paths, and R9 and R16 need global routing
-without overflow.
+the RTL and the testbench, R9, R16, R17 and R18 by the floorplan, R20 by the
+integration notes, R12 also by placement, and R13 by synthesis. The first full
+pass covers the rest. R10 needs the clock trees and the routed database for the
+early group's offset, the insertion and skew at every corner, the hold-buffer
+area and the early group's 17 SRAM clock pins (R19). R11 needs routed
+corner slack on the SRAM read paths, and R9 and R16 need global routing without
+overflow.
