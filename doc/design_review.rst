@@ -260,5 +260,5 @@ integration notes, R12 also by placement, and R13 by synthesis. The first full
 pass covers the rest. R10 needs the clock trees and the routed database for the
 early group's offset, the insertion and skew at every corner, the hold-buffer
 area and the early group's 17 SRAM clock pins (R19). R11 needs routed
-corner slack on the SRAM read paths, and R9 and R16 need global routing without
+slow-corner slack on the SRAM read paths, and R9 and R16 need global routing without
 overflow.
