@@ -34,8 +34,14 @@ module dbe_channel #(
   logic channel_clk;
   logic bank_clk;
   logic bank_enable;
+  logic bank_gate_enable;
 
   assign bank_enable = enable & cal_enable;
+
+  // The bank clock also runs while reset is asserted. A simulation from a
+  // random start applies an asynchronous reset only at its falling edge, and
+  // a bank that is gated off then keeps its power-up count.
+  assign bank_gate_enable = bank_enable | ~rst_n;
 
   dbe_clock_gate u_channel_gate (
     .clk         (clk),
@@ -46,7 +52,7 @@ module dbe_channel #(
 
   dbe_clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      (bank_enable),
+    .enable      (bank_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
   );
