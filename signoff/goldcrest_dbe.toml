@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# goldcrest_dbe.toml  Sign-off configuration of the flat block
+# ----------------------------------------------------------------------------
+
+include = "signoff/goldcrest_dbe.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/goldcrest_dbe/synth/goldcrest_dbe.v"
+def   = "build/goldcrest_dbe/final/goldcrest_dbe.def"
+gds   = "build/goldcrest_dbe/final/goldcrest_dbe.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
