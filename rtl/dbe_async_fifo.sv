@@ -35,8 +35,11 @@ module dbe_async_fifo #(
   logic [8:0]  write_gray;
   logic [8:0]  read_gray_synced;
   logic [8:0]  read_pointer_decoded;
-  logic [8:0]  read_pointer_synced;
+  logic [8:0]  read_pointer_seen;
   logic [8:0]  used_words;
+  logic [8:0]  used_if_accepted;
+  logic        room_if_idle;
+  logic        room_if_accepted;
   logic        room;
   logic        group_keep;
   logic        accept;
@@ -62,15 +65,26 @@ module dbe_async_fifo #(
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      read_pointer_synced <= 9'd0;
+      read_pointer_seen <= 9'd0;
     end else begin
-      read_pointer_synced <= read_pointer_decoded;
+      read_pointer_seen <= read_pointer_decoded;
     end
   end
 
-  assign used_words = write_pointer - read_pointer_synced;
-  assign room       = (used_words <= 9'(256 - GROUP_WORDS));
-  assign accept     = write_valid & (write_first ? room : group_keep);
+  // Room for a group is registered, chosen by whether a word goes in now
+  assign used_words       = write_pointer - read_pointer_seen;
+  assign used_if_accepted = used_words + 9'd1;
+  assign room_if_idle     = (used_words <= 9'(256 - GROUP_WORDS));
+  assign room_if_accepted = (used_if_accepted <= 9'(256 - GROUP_WORDS));
+  assign accept           = write_valid & (write_first ? room : group_keep);
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= accept ? room_if_accepted : room_if_idle;
+    end
+  end
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -109,9 +123,9 @@ module dbe_async_fifo #(
   logic [8:0]  read_pointer_next;
   logic [8:0]  write_gray_synced;
   logic        empty;
-  logic        issue;
-  logic        issued_macro;
-  logic        issued_pins;
+  logic        launch;
+  logic        launched_macro;
+  logic        launched_pins;
   logic [2:0]  queue_count;
   logic [2:0]  outstanding;
   logic [1:0]  queue_head;
@@ -129,33 +143,33 @@ module dbe_async_fifo #(
   );
 
   assign empty       = (read_gray == write_gray_synced);
-  assign outstanding = queue_count + {2'b00, issued_macro} + {2'b00, issued_pins};
-  assign issue       = read_enable & ~flush & ~empty & (outstanding < 3'(QUEUE_DEPTH));
-  assign push        = issued_pins;
-  assign take        = pop & head_valid & ~flush;
+  assign outstanding = queue_count + {2'b00, launched_macro} + {2'b00, launched_pins};
+  assign launch       = read_enable & ~empty & (outstanding < 3'(QUEUE_DEPTH));
+  assign push        = launched_pins;
+  assign take        = pop & head_valid;
   assign read_pointer_next = read_pointer + 9'd1;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer <= 9'd0;
       read_gray    <= 9'd0;
-      issued_macro <= 1'b0;
-      issued_pins  <= 1'b0;
+      launched_macro <= 1'b0;
+      launched_pins  <= 1'b0;
       queue_count  <= 3'd0;
       queue_head   <= 2'd0;
       queue_tail   <= 2'd0;
     end else if (flush) begin
       read_pointer <= 9'd0;
       read_gray    <= 9'd0;
-      issued_macro <= 1'b0;
-      issued_pins  <= 1'b0;
+      launched_macro <= 1'b0;
+      launched_pins  <= 1'b0;
       queue_count  <= 3'd0;
       queue_head   <= 2'd0;
       queue_tail   <= 2'd0;
     end else begin
-      issued_macro <= issue;
-      issued_pins  <= issued_macro;
-      if (issue) begin
+      launched_macro <= launch;
+      launched_pins  <= launched_macro;
+      if (launch) begin
         read_pointer <= read_pointer_next;
         read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
       end
@@ -189,7 +203,7 @@ module dbe_async_fifo #(
     .write_address (memory_write_address),
     .write_data    (memory_write_data[31:0]),
     .read_clk      (read_clk),
-    .read_enable   (issue),
+    .read_enable   (launch),
     .read_address  (read_pointer[7:0]),
     .read_data     (memory_read_data[31:0])
   );
@@ -201,7 +215,7 @@ module dbe_async_fifo #(
     .write_address (memory_write_address),
     .write_data    (memory_write_data[63:32]),
     .read_clk      (read_clk),
-    .read_enable   (issue),
+    .read_enable   (launch),
     .read_address  (read_pointer[7:0]),
     .read_data     (memory_read_data[63:32])
   );

@@ -63,9 +63,7 @@ module dbe_capture (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (start | busy) begin
-      write_data <= capture_word;
-    end
+    write_data <= capture_word;
   end
 
   // ---------------------------------------------------------------------------

@@ -23,7 +23,7 @@ module dbe_delay_line (
   logic       restart_pending;
   logic       restart;
 
-  // A delay write restarts the count from the next sample written
+  // A delay write restarts the count with the next sample
   assign restart = restart_pending | delay_write;
 
   always_comb begin
@@ -47,7 +47,7 @@ module dbe_delay_line (
   end
 
   // ---------------------------------------------------------------------------
-  // Pipeline: write, read one cycle later, macro output, pin register
+  // Write, read a cycle later, pin register
   // ---------------------------------------------------------------------------
 
   logic [7:0]  write_pointer;

@@ -81,11 +81,34 @@ module dbe_link_bb #(
     .data_out (mod_out_of_reset)
   );
 
-  assign mod_reset_seen = ~mod_out_of_reset;
-  assign flush_wanted   = flush_request_synced | mod_reset_seen;
-  assign running        = (flush_state == FLUSH_RUN) & ~flush_wanted;
-  assign boundary       = ~bb_out_valid | bb_out_ready;
-  assign fifo_flush     = (flush_state == FLUSH_RUN) & flush_wanted & boundary;
+  logic mod_reset_seen_late;
+  logic mod_reset_started;
+  logic mod_flush_pending;
+
+  assign mod_reset_seen    = ~mod_out_of_reset;
+  assign mod_reset_started = mod_reset_seen & ~mod_reset_seen_late;
+  assign flush_wanted      = flush_request_synced | mod_reset_seen | mod_flush_pending;
+  assign running           = (flush_state == FLUSH_RUN) & ~flush_wanted;
+  assign boundary          = ~bb_out_valid | bb_out_ready;
+  assign fifo_flush        = (flush_state == FLUSH_RUN)
+                           & (flush_request_synced | mod_flush_pending) & boundary;
+
+  // Only the start of a clk_mod reset flushes this side by itself. Its tail,
+  // seen here after the clk_mod side has already finished the handshake,
+  // just holds back new words.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mod_reset_seen_late <= 1'b0;
+      mod_flush_pending   <= 1'b0;
+    end else begin
+      mod_reset_seen_late <= mod_reset_seen;
+      if (fifo_flush | (flush_state != FLUSH_RUN)) begin
+        mod_flush_pending <= 1'b0;
+      end else if (mod_reset_started) begin
+        mod_flush_pending <= 1'b1;
+      end
+    end
+  end
 
   // rst_bb_n also resets the clk_mod controller, to FLUSH_REQUEST. Both
   // halves start in the middle of the handshake, with request and

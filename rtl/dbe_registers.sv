@@ -70,14 +70,14 @@ module dbe_registers #(
   logic [7:0]           channel_offset;
   logic                 capture_space;
   logic [4:0]           capture_channel;
-  logic                 weight_offset;
+  logic                 weight_space;
 
   assign channel_select  = access_address[12:8] - 5'd1;
   assign channel_offset  = access_address[7:0];
   assign channel_space   = (access_address[15:13] == 3'd0)
                          & (access_address[12:8] >= 5'd1)
                          & (access_address[12:8] <= 5'(N));
-  assign weight_offset   = (channel_offset[7:3] == 5'b00001);
+  assign weight_space   = (channel_offset[7:3] == 5'b00001);
   assign capture_channel = access_address[14:10];
   assign capture_space   = access_address[15]
                          & ~access_address[9]
@@ -140,7 +140,7 @@ module dbe_registers #(
       end else begin
         delay_write[channel]  <= selected & (channel_offset == OFFSET_DELAY);
         capture_arm[channel]  <= selected & (channel_offset == OFFSET_CAPTURE) & access_data[0];
-        weight_write[channel] <= selected & weight_offset;
+        weight_write[channel] <= selected & weight_space;
         if (selected & (channel_offset == OFFSET_CAL_CTRL)) begin
           cal_enable[channel]       <= access_data[0];
           cal_freeze[channel]       <= access_data[1];
@@ -158,60 +158,93 @@ module dbe_registers #(
     if (!rst_n) begin
       weight_index <= 3'd0;
       weight_data  <= 12'd0;
-    end else if (write_strobe & channel_space & weight_offset) begin
+    end else if (write_strobe & channel_space & weight_space) begin
       weight_index <= channel_offset[2:0];
       weight_data  <= access_data[11:0];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Read mux
+  // Read multiplexers, one per channel and one for the global registers
   // ---------------------------------------------------------------------------
 
-  logic        read_hit;
-  logic [31:0] read_value;
+  // Each group registers its own value, so the path across the die from the
+  // channels ends in a register and the final select is a wide OR.
+  logic [31:0]  global_value;
+  logic         global_hit;
+  logic [31:0]  global_value_held;
+  logic         global_hit_held;
+  logic [31:0]  channel_value_held [N];
+  logic [N-1:0] channel_hit_held;
+  logic         read_held;
 
   always_comb begin
-    read_hit   = 1'b0;
-    read_value = 32'd0;
-    if (access_address == ADDRESS_ID) begin
-      read_hit   = 1'b1;
-      read_value = {16'h4744, 8'(N), 8'h01};
-    end else if (access_address == ADDRESS_SCRATCH) begin
-      read_hit   = 1'b1;
-      read_value = scratch;
-    end else if (access_address == ADDRESS_CHANNEL_ENABLE) begin
-      read_hit   = 1'b1;
-      read_value = 32'(channel_enable);
-    end else if (access_address == ADDRESS_DROP_COUNT) begin
-      read_hit   = 1'b1;
-      read_value = {16'd0, drop_count};
-    end else if (access_address == ADDRESS_CAPTURE_STATUS) begin
-      read_hit   = 1'b1;
-      read_value[N-1:0]  = capture_busy;
-      read_value[N+7:8]  = capture_done;
-    end else if (channel_space) begin
-      for (int channel = 0; channel < N; channel++) begin
-        if (channel_select == 5'(channel)) begin
-          if (channel_offset == OFFSET_CAL_CTRL) begin
-            read_hit          = 1'b1;
-            read_value[0]     = cal_enable[channel];
-            read_value[1]     = cal_freeze[channel];
-            read_value[7:4]   = cal_step[4*channel +: 4];
-            read_value[14:8]  = cal_align[7*channel +: 7];
-          end else if (channel_offset == OFFSET_DELAY) begin
-            read_hit          = 1'b1;
-            read_value[7:0]   = delay[8*channel +: 8];
-          end else if (channel_offset == OFFSET_CAPTURE) begin
-            read_hit          = 1'b1;
-            read_value[0]     = capture_busy[channel];
-            read_value[1]     = capture_done[channel];
-          end else if (weight_offset) begin
-            read_hit          = 1'b1;
-            read_value[11:0]  = weights[96*channel + 12*channel_offset[2:0] +: 12];
-          end
-        end
+    global_hit   = 1'b1;
+    global_value = 32'd0;
+    case (access_address)
+      ADDRESS_ID: begin
+        global_value = {16'h4744, 8'(N), 8'h01};
       end
+      ADDRESS_SCRATCH: begin
+        global_value = scratch;
+      end
+      ADDRESS_CHANNEL_ENABLE: begin
+        global_value[N-1:0] = channel_enable;
+      end
+      ADDRESS_DROP_COUNT: begin
+        global_value[15:0] = drop_count;
+      end
+      ADDRESS_CAPTURE_STATUS: begin
+        global_value[N-1:0] = capture_busy;
+        global_value[N+7:8] = capture_done;
+      end
+      default: begin
+        global_hit = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    global_value_held <= global_value;
+    global_hit_held   <= global_hit;
+  end
+
+  for (genvar channel = 0; channel < N; channel++) begin : g_read
+    logic [31:0] value;
+    logic        hit;
+
+    always_comb begin
+      hit   = channel_space & (channel_select == 5'(channel));
+      value = 32'd0;
+      if (channel_offset == OFFSET_CAL_CTRL) begin
+        value[0]    = cal_enable[channel];
+        value[1]    = cal_freeze[channel];
+        value[7:4]  = cal_step[4*channel +: 4];
+        value[14:8] = cal_align[7*channel +: 7];
+      end else if (channel_offset == OFFSET_DELAY) begin
+        value[7:0] = delay[8*channel +: 8];
+      end else if (channel_offset == OFFSET_CAPTURE) begin
+        value[0] = capture_busy[channel];
+        value[1] = capture_done[channel];
+      end else if (weight_space) begin
+        value[11:0] = weights[96*channel + 12*channel_offset[2:0] +: 12];
+      end else begin
+        hit = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      channel_value_held[channel] <= hit ? value : 32'd0;
+      channel_hit_held[channel]   <= hit;
+    end
+  end
+
+  logic [31:0] held_value;
+
+  always_comb begin
+    held_value = global_value_held;
+    for (int channel = 0; channel < N; channel++) begin
+      held_value = held_value | channel_value_held[channel];
     end
   end
 
@@ -243,6 +276,7 @@ module dbe_registers #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_held               <= 1'b0;
       access_done             <= 1'b0;
       access_status           <= STATUS_OK;
       access_read_data        <= 32'd0;
@@ -252,25 +286,26 @@ module dbe_registers #(
       capture_half            <= 1'b0;
       capture_waiting_channel <= 5'd0;
     end else begin
+      read_held            <= access_valid & ~access_write & ~capture_space;
       access_done          <= 1'b0;
       capture_read_request <= '0;
-      if (access_valid & ~access_write) begin
-        if (capture_space & ~capture_busy_selected) begin
-          for (int channel = 0; channel < N; channel++) begin
-            capture_read_request[channel] <= (capture_channel == 5'(channel));
-          end
-          capture_read_address                  <= access_address[8:1];
-          capture_waiting                       <= 1'b1;
-          capture_half                          <= access_address[0];
-          capture_waiting_channel               <= capture_channel;
-        end else if (capture_space) begin
+      if (read_held) begin
+        access_done      <= 1'b1;
+        access_status    <= (global_hit_held | (|channel_hit_held)) ? STATUS_OK : STATUS_NO_SUCH;
+        access_read_data <= held_value;
+      end else if (access_valid & ~access_write & capture_space) begin
+        if (capture_busy_selected) begin
           access_done      <= 1'b1;
           access_status    <= STATUS_BUSY;
           access_read_data <= 32'd0;
         end else begin
-          access_done      <= 1'b1;
-          access_status    <= read_hit ? STATUS_OK : STATUS_NO_SUCH;
-          access_read_data <= read_value;
+          for (int channel = 0; channel < N; channel++) begin
+            capture_read_request[channel] <= (capture_channel == 5'(channel));
+          end
+          capture_read_address    <= access_address[8:1];
+          capture_waiting         <= 1'b1;
+          capture_half            <= access_address[0];
+          capture_waiting_channel <= capture_channel;
         end
       end else if (capture_waiting & capture_returned) begin
         access_done      <= 1'b1;

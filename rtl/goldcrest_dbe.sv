@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module goldcrest_dbe #(
-  parameter int NUM_CHANNELS = 4
+  parameter int NUM_CHANNELS = 5
 ) (
   input  logic                        clk_mod,
   input  logic                        rst_mod_n,
@@ -61,6 +61,7 @@ module goldcrest_dbe #(
   // Reset synchronizers
   // ---------------------------------------------------------------------------
 
+  // Named by clock domain, then by the reset they follow
   logic rst_both_n;
   logic mod_rst_n;
   logic mod_bb_rst_n;
