@@ -40,7 +40,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
