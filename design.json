@@ -79,7 +79,9 @@
       "+test=capture",
       "+test=calibration",
       "+test=level",
-      "+test=gating"
+      "+test=gating",
+      "+test=correlator",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,10 +5,14 @@
 include = "signoff/goldcrest_dbe.limits.toml"
 design  = "design.json"
 
+# A snapshot of a build can be judged with -D build=FOLDER
+[vars]
+build = "build/goldcrest_dbe"
+
 [files]
-synth = "build/goldcrest_dbe/synth/goldcrest_dbe.v"
-def   = "build/goldcrest_dbe/final/goldcrest_dbe.def"
-gds   = "build/goldcrest_dbe/final/goldcrest_dbe.gds"
+synth = "$build/synth/goldcrest_dbe.v"
+def   = "$build/final/goldcrest_dbe.def"
+gds   = "$build/final/goldcrest_dbe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -39,7 +39,7 @@ module goldcrest_dbe_tb;
   logic [15:0]       scan_in;
   logic [15:0]       scan_out;
   logic              scan_en;
-  logic              scan_mode;
+  logic              scan_mode = 1'b0;
 
   goldcrest_dbe dut (
     .clk_mod      (clk_mod),
@@ -69,11 +69,13 @@ module goldcrest_dbe_tb;
   // Clocks and plusargs
   // --------------------------------------------------------------------------
 
-  real   mod_period = 6.666;
-  real   bb_period  = 10.0;
-  string test_name  = "workload";
-  int    seed       = 1;
-  bit    trace      = 1'b0;
+  real   mod_period    = 6.666;
+  real   bb_period     = 10.0;
+  bit    mod_clock_run = 1'b1;
+  bit    bb_clock_run  = 1'b1;
+  string test_name     = "workload";
+  int    seed          = 1;
+  bit    trace         = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", mod_period));
@@ -81,13 +83,13 @@ module goldcrest_dbe_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     clk_mod = 1'b0;
-    forever #(mod_period / 2.0) clk_mod = ~clk_mod;
+    forever #(mod_period / 2.0) clk_mod = mod_clock_run ? ~clk_mod : 1'b0;
   end
 
   initial begin
     clk_bb = 1'b0;
     #(1.3);
-    forever #(bb_period / 2.0) clk_bb = ~clk_bb;
+    forever #(bb_period / 2.0) clk_bb = bb_clock_run ? ~clk_bb : 1'b0;
   end
 
   initial begin
@@ -95,9 +97,13 @@ module goldcrest_dbe_tb;
     forever #(10.0) clk_scan = ~clk_scan;
   end
 
-  assign scan_in   = '0;
-  assign scan_en   = 1'b0;
-  assign scan_mode = 1'b0;
+  assign scan_in = '0;
+  assign scan_en = 1'b0;
+
+  // Clock of the clk_mod tree as the root multiplexer selects it
+  logic mod_tree_clock;
+
+  assign mod_tree_clock = scan_mode ? clk_scan : clk_mod;
 
   // --------------------------------------------------------------------------
   // Verdict
@@ -336,7 +342,8 @@ module goldcrest_dbe_tb;
     STIMULUS_RANDOM,
     STIMULUS_SAME,
     STIMULUS_TWO_STEP,
-    STIMULUS_MODULATOR
+    STIMULUS_MODULATOR,
+    STIMULUS_CORRELATOR
   } stimulus_t;
 
   stimulus_t  stimulus = STIMULUS_RANDOM;
@@ -353,10 +360,153 @@ module goldcrest_dbe_tb;
     return dither_ring[channel][(n / 8) % CYCLE_RING][n % 8];
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Correlator model
+  // --------------------------------------------------------------------------
+
+  // Every accumulator is predicted exactly and steered to a target of known sign, which
+  // makes a small error in the terms flip a weight step. Codes are held at zero around each
+  // write that starts, stops or realigns a bank and around each period end, because the
+  // edge at which such an event lands is known only to a few cycles.
+  localparam int BANK_PERIOD   = 65536;
+  localparam int SUM_TARGET    = 12000;
+  localparam int SUM_BAND      = 6000;
+  localparam int SILENT_MARGIN = 24;
+
+  bit          bank_active [N];
+  bit          bank_quiet [N];
+  int          bank_align [N];
+  int          bank_step [N];
+  int          bank_issued [N];
+  int          bank_applied [N];
+  int          bank_periods [N];
+  longint      bank_sum [N][8];
+  int          step_outcomes [5];     // down, up, to 0, to 4095, held
+
+  // Each sum changes sign from one period to the next, so a bias either way is seen
+  function automatic int target_sign(int channel, int phase);
+    return ((phase + bank_periods[channel]) % 2 == 0) ? 1 : -1;
+  endfunction
+
+  // x has the target's sign in a channel's first period and the opposite sign in its second.
+  // A dither bit stuck at either value then moves some sum across zero.
+  function automatic int sample_polarity(int channel, int phase);
+    if (bank_periods[channel] % 2 == 0) return target_sign(channel, phase);
+    return -target_sign(channel, phase);
+  endfunction
+
+  function automatic bit bank_silent(int channel, int cycle);
+    if (bank_quiet[channel]) return 1'b1;
+    if (!bank_active[channel]) return 1'b0;
+    for (int k = 1; k <= 3; k++)
+      if (cycle >= bank_issued[channel] + k * BANK_PERIOD - SILENT_MARGIN &&
+          cycle <= bank_applied[channel] + k * BANK_PERIOD + SILENT_MARGIN)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Period end inside the silent window: step every weight as the specification's rule says
+  function automatic void bank_period_end(int channel);
+    for (int p = 0; p < 8; p++) begin
+      int weight;
+      int outcome;
+      weight = shadow_weight[channel][p];
+      if (bank_sum[channel][p] > 0) begin
+        weight -= bank_step[channel];
+        outcome = 0;
+        if (weight < 0) begin
+          weight = 0;
+          outcome = 2;
+        end
+      end else if (bank_sum[channel][p] < 0) begin
+        weight += bank_step[channel];
+        outcome = 1;
+        if (weight > 4095) begin
+          weight = 4095;
+          outcome = 3;
+        end
+      end else begin
+        outcome = 4;
+      end
+      step_outcomes[outcome]++;
+      if (trace)
+        $display("trace correlator channel %0d period %0d phase %0d: sum %0d, weight %0d to %0d",
+                 channel, bank_periods[channel], p, bank_sum[channel][p],
+                 shadow_weight[channel][p], weight);
+      shadow_weight[channel][p] = weight;
+      bank_sum[channel][p] = 0;
+    end
+    bank_periods[channel]++;
+  endfunction
+
+  function automatic void bank_cycle_begin(int cycle);
+    for (int c = 0; c < N; c++)
+      if (bank_active[c] && cycle == bank_issued[c] + (bank_periods[c] + 1) * BANK_PERIOD)
+        bank_period_end(c);
+  endfunction
+
+  // Codes of one phase: x of the required sign that keeps the sum near its target
+  function automatic void correlator_codes(int channel, int phase, int cycle,
+                                           logic [7:0] next_word, output logic [3:0] first,
+                                           output logic [2:0] second);
+    int     n;
+    int     sign;
+    int     weight;
+    int     polarity;
+    longint target;
+    longint distance;
+
+    first = 4'd8;
+    second = 3'd4;
+    if (bank_silent(channel, cycle)) return;
+    if (!bank_active[channel]) begin
+      {second, first} = 7'(next_random());
+      return;
+    end
+
+    // One phase of channel 4 carries no signal in its first period, for a sum of exactly zero
+    if (channel == 4 && phase == 7 && bank_periods[channel] == 0) return;
+
+    n = 8 * cycle + phase - bank_align[channel];
+    if (n >= 8 * cycle) sign = next_word[n - 8 * cycle] ? 1 : -1;
+    else sign = dither_bit(channel, n) ? 1 : -1;
+    weight = shadow_weight[channel][phase];
+    polarity = sample_polarity(channel, phase);
+    target = longint'(target_sign(channel, phase)) * SUM_TARGET;
+    distance = bank_sum[channel][phase] - target;
+    if (distance < 0) distance = -distance;
+
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      logic [6:0] raw;
+      int         x;
+      longint     after;
+      raw = 7'(next_random());
+      x = recombine(raw[3:0], raw[6:4], weight);
+      if (x * polarity < 0) continue;
+      after = bank_sum[channel][phase] + sign * x - target;
+      if (after < 0) after = -after;
+      if (after <= SUM_BAND || after < distance) begin
+        first = raw[3:0];
+        second = raw[6:4];
+        bank_sum[channel][phase] += sign * x;
+        return;
+      end
+    end
+  endfunction
+
   function automatic void make_codes(int cycle, output logic [32*N-1:0] code1,
                                      output logic [24*N-1:0] code2);
     logic [6:0] common_codes [8];
+    logic [7:0] next_word [N];
     for (int p = 0; p < 8; p++) common_codes[p] = 7'(next_random());
+    if (stimulus == STIMULUS_CORRELATOR) begin
+      bank_cycle_begin(cycle);
+      for (int c = 0; c < N; c++) begin
+        logic [30:0] advanced;
+        advanced = prbs_advance(prbs_state[c]);
+        next_word[c] = advanced[30:23];
+      end
+    end
     for (int c = 0; c < N; c++) begin
       for (int p = 0; p < 8; p++) begin
         logic [3:0] first;
@@ -390,6 +540,8 @@ module goldcrest_dbe_tb;
           end else begin
             {second, first} = 7'(next_random());
           end
+          STIMULUS_CORRELATOR:
+            correlator_codes(c, p, cycle, next_word[c], first, second);
           default: begin
             logic [6:0] raw;
             raw = 7'(next_random());
@@ -536,14 +688,15 @@ module goldcrest_dbe_tb;
     current_cycle = cycle;
   endfunction
 
-  always @(posedge clk_mod) begin
-    if (rst_mod_n) edge_count++;
+  // Scan mode holds the internal resets inactive, so the pin is ignored there
+  always @(posedge mod_tree_clock) begin
+    if (rst_mod_n || scan_mode) edge_count++;
     else edge_count = 0;
   end
 
-  always @(negedge clk_mod) begin
+  always @(negedge mod_tree_clock) begin
     mod_negedges++;
-    if (!rst_mod_n) begin
+    if (!rst_mod_n && !scan_mode) begin
       logic [32*N-1:0] code1;
       logic [24*N-1:0] code2;
       mod_reset_negedges++;
@@ -1875,6 +2028,224 @@ module goldcrest_dbe_tb;
     wait_mod(200);
   endtask
 
+  // Starts, realigns or stops a bank with the codes of its channel held at zero
+  task automatic bank_control(int channel, bit enable, int align);
+    bit starting;
+    starting = enable && !bank_active[channel];
+    bank_quiet[channel] = 1'b1;
+    wait_mod(16);
+    if (starting) begin
+      bank_issued[channel] = current_cycle;
+      bank_periods[channel] = 0;
+      for (int p = 0; p < 8; p++) bank_sum[channel][p] = 0;
+    end
+    link_write(channel_register(channel, OFFSET_CAL_CTRL),
+               cal_ctrl_word(enable, 1'b0, bank_step[channel], align));
+    if (starting) bank_applied[channel] = current_cycle;
+    bank_active[channel] = enable;
+    bank_align[channel] = align;
+    wait_mod(16);
+    bank_quiet[channel] = 1'b0;
+  endtask
+
+  task automatic check_weights(int channel, string when);
+    logic [31:0] data;
+    int          status;
+    int          seen [8];
+    for (int p = 0; p < 8; p++) begin
+      link_read(weight_register(channel, p), data, status);
+      seen[p] = int'(data);
+      if (status != STATUS_OK || data != 32'(shadow_weight[channel][p]))
+        fail($sformatf("%s: channel %0d weight %0d expected %0d, seen %0d (status %0d)", when,
+                       channel, p, shadow_weight[channel][p], data, status));
+    end
+    $display("%s: channel %0d weights %0d %0d %0d %0d %0d %0d %0d %0d", when, channel, seen[0],
+             seen[1], seen[2], seen[3], seen[4], seen[5], seen[6], seen[7]);
+  endtask
+
+  typedef enum int {
+    EVENT_ALIGN,
+    EVENT_CHECK,
+    EVENT_STOP,
+    EVENT_HELD,
+    EVENT_START,
+    EVENT_IDLE
+  } bank_event_t;
+
+  // Every eighth ALIGN value and the ends of the range, each once per period
+  localparam int SEGMENTS       = 20;
+  localparam int SEGMENT_CYCLES = 3264;
+
+  task automatic run_correlator();
+    int  aligns [SEGMENTS] = '{0, 19, 63, 64, 100, 127, 8, 16, 24, 32, 40, 48, 56, 72, 80, 88,
+                               96, 104, 112, 120};
+    int  steps [5] = '{15, 13, 9, 7, 11};
+    int  first_weights [8] = '{3, 4093, 517, 1029, 2001, 333, 3001, 77};
+    int  spread [8] = '{1, -1, 8, 40, 3, 11, 5, 9};
+    bit  early [N];
+    int  segment [N];
+    int  readbacks [N];
+    bit  stopped [N];
+    bit  held_checked [N];
+    int  stopped_at [N];
+    int  start;
+    bit  idle_checked;
+    bit  finished;
+
+    // Weights near both limits and with low bits set, so steps saturate and every bit counts
+    for (int c = 0; c < N; c++) begin
+      bank_step[c] = steps[c];
+      for (int p = 0; p < 8; p++) write_weight(c, p, first_weights[p] + spread[p] * c);
+      early[c] = (c % 2 == 0);
+      segment[c] = 0;
+      readbacks[c] = 0;
+      stopped[c] = 1'b0;
+      held_checked[c] = !early[c];
+      stopped_at[c] = 0;
+    end
+
+    // Idle banks get every field but enable
+    for (int c = 0; c < N; c++)
+      if (!early[c])
+        link_write(channel_register(c, OFFSET_CAL_CTRL),
+                   cal_ctrl_word(1'b0, 1'b0, bank_step[c], aligns[(5 * c) % SEGMENTS]));
+    stimulus = STIMULUS_CORRELATOR;
+    wait_mod(100);
+
+    for (int c = 0; c < N; c++)
+      if (early[c]) bank_control(c, 1'b1, aligns[(5 * c) % SEGMENTS]);
+    start = bank_issued[0];
+    idle_checked = 1'b0;
+
+    // Events in the order of their nominal cycles: realignments, weight checks after each
+    // period end, then the bank stops
+    finished = 1'b0;
+    while (!finished) begin
+      int          due;
+      int          chosen;
+      bank_event_t kind;
+      due = FOREVER;
+      chosen = -1;
+      kind = EVENT_ALIGN;
+      for (int c = 0; c < N; c++) begin
+        int at;
+        if (bank_active[c]) begin
+          at = bank_issued[c] + BANK_PERIOD * ((segment[c] + 1) / SEGMENTS) +
+               SEGMENT_CYCLES * ((segment[c] + 1) % SEGMENTS);
+          if (segment[c] < 2 * SEGMENTS - 1 && at < due) begin
+            due = at;
+            chosen = c;
+            kind = EVENT_ALIGN;
+          end
+          at = bank_issued[c] + BANK_PERIOD * (readbacks[c] + 1) + 600;
+          if (readbacks[c] < 2 && at < due) begin
+            due = at;
+            chosen = c;
+            kind = EVENT_CHECK;
+          end
+          at = bank_issued[c] + 2 * BANK_PERIOD + 1200;
+          if (readbacks[c] == 2 && at < due) begin
+            due = at;
+            chosen = c;
+            kind = EVENT_STOP;
+          end
+        end else if (stopped[c] && !held_checked[c]) begin
+          at = stopped_at[c] + BANK_PERIOD + 400;
+          if (at < due) begin
+            due = at;
+            chosen = c;
+            kind = EVENT_HELD;
+          end
+        end else if (!stopped[c] && !early[c]) begin
+          at = start + BANK_PERIOD + (idle_checked ? 5000 : 2000);
+          if (at < due) begin
+            due = at;
+            chosen = c;
+            kind = idle_checked ? EVENT_START : EVENT_IDLE;
+          end
+        end
+      end
+
+      if (chosen < 0) begin
+        finished = 1'b1;
+      end else if (due > current_cycle) begin
+        wait_mod(1);
+      end else begin
+        case (kind)
+          EVENT_ALIGN: begin
+            segment[chosen]++;
+            bank_control(chosen, 1'b1, aligns[(segment[chosen] + 5 * chosen) % SEGMENTS]);
+          end
+          EVENT_CHECK: begin
+            readbacks[chosen]++;
+            check_weights(chosen, $sformatf("period %0d", readbacks[chosen]));
+          end
+          EVENT_STOP: begin
+            bank_control(chosen, 1'b0, bank_align[chosen]);
+            stopped[chosen] = 1'b1;
+            stopped_at[chosen] = current_cycle;
+          end
+          EVENT_HELD: begin
+            check_weights(chosen, "calibration stopped for a period");
+            held_checked[chosen] = 1'b1;
+          end
+          EVENT_IDLE: begin
+            for (int c = 0; c < N; c++)
+              if (!early[c]) check_weights(c, "calibration idle for a period");
+            idle_checked = 1'b1;
+          end
+          EVENT_START: begin
+            bank_control(chosen, 1'b1, aligns[(5 * chosen) % SEGMENTS]);
+          end
+        endcase
+      end
+    end
+
+    $display("weight steps: %0d down, %0d up, %0d to 0, %0d to 4095, %0d held at a zero sum",
+             step_outcomes[0], step_outcomes[1], step_outcomes[2], step_outcomes[3],
+             step_outcomes[4]);
+    foreach (step_outcomes[i])
+      if (step_outcomes[i] == 0) fail($sformatf("no weight step of kind %0d was checked", i));
+    if (!idle_checked) fail("the idle channels were never read back");
+  endtask
+
+  task automatic run_scan();
+    int edges;
+
+    // A state reached in functional mode, which the scan clock carries on from
+    wait_mod(600);
+    if (bb_in_ready !== 1'b1) fail("bb_in_ready low before scan mode");
+
+    // Stop both functional clocks low, then hand both trees to clk_scan while it is low
+    bb_clock_run = 1'b0;
+    mod_clock_run = 1'b0;
+    #(bb_period + mod_period);
+    bb_out_ready = 1'b0;
+    bb_in_valid = 1'b0;
+    @(negedge clk_scan);
+    #(1.0);
+    scan_mode = 1'b1;
+    edges = dither_words_checked;
+
+    // Resets at the pins change nothing while scan mode holds them inactive
+    for (int i = 0; i < 240; i++) begin
+      if (i == 60) begin
+        rst_mod_n = 1'b0;
+        rst_bb_n = 1'b0;
+      end
+      if (i == 140) begin
+        rst_mod_n = 1'b1;
+        rst_bb_n = 1'b1;
+      end
+      wait_mod(1);
+      if (bb_in_ready !== 1'b1)
+        fail($sformatf("bb_in_ready %b at clk_scan edge %0d", bb_in_ready, i));
+    end
+    edges = (dither_words_checked - edges) / N;
+    $display("scan mode: %0d clk_scan edges, mod_dither and mod_level followed each", edges);
+    if (edges < 240) fail($sformatf("only %0d dither words checked in scan mode", edges));
+  endtask
+
   task automatic run_level();
     play_vectors("level_sweep");
     play_vectors("dc_step");
@@ -1999,7 +2370,16 @@ module goldcrest_dbe_tb;
       unsure_count[c] = 0;
       delay_pending[c] = 1'b0;
       first_dither[c] = '0;
+      bank_active[c] = 1'b0;
+      bank_quiet[c] = 1'b0;
+      bank_align[c] = 0;
+      bank_step[c] = 1;
+      bank_issued[c] = 0;
+      bank_applied[c] = 0;
+      bank_periods[c] = 0;
+      for (int p = 0; p < 8; p++) bank_sum[c][p] = 0;
     end
+    step_outcomes = '{0, 0, 0, 0, 0};
     stream_epoch = 1;
     window_start = 1.0e18;
     window_end = 1.0e18;
@@ -2007,6 +2387,7 @@ module goldcrest_dbe_tb;
     case (test_name)
       "workload":    watchdog_us = 400.0;
       "calibration": watchdog_us = 3000.0;
+      "correlator":  watchdog_us = 2500.0;
       default:       watchdog_us = 300.0;
     endcase
 
@@ -2022,6 +2403,8 @@ module goldcrest_dbe_tb;
       "calibration": run_calibration();
       "level":       run_level();
       "gating":      run_gating();
+      "correlator":  run_correlator();
+      "scan":        run_scan();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     wait_mod(100);
