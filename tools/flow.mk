@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # Synthesis into folder $(1), with its log there and a summary on the console.
-synthesize = gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
+synthesize = THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
     || { tail -20 $(1)/synth.log; exit 1; }; \
     grep -E "FLOW-040|^cells|^area|^cpu" $(1)/synth.log
 
 # One layout stage: script $(1), log $(2).
-layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
+layout = THREADS=$(LAYOUT_THREADS) laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null \
     || { tail -20 $(2); exit 1; }

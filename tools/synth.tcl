@@ -40,7 +40,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize
+synthesize -stages $::env(OUT_DIR)/stages
 
 report_results
 report_cell_usage > $::env(OUT_DIR)/cells.rpt

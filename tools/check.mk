@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# check.mk  Equivalence and netlist simulation targets
+# ----------------------------------------------------------------------------
+
+# Needs DESIGN, BUILD, NUM_CHANNELS, RTL_FILES, SLOW_LIBS, CELL_DIR, SRAM_DIR,
+# MACROS, NETLIST and PLACED_DB from the Makefile, so it is included after them.
+
+CHECK_THREADS   ?= 4
+VERIF           := build/verif
+EQUIV_WALL      ?= 2400
+SIM_TIMEOUT     ?= 900
+
+.PHONY: equiv equiv-synth equiv-layout scan-sim four-state four-state-rtl four-state-netlist \
+        equiv-fault scan-sim-fault four-state-fault check-faults
+
+# ----------------------------------------------------------------------------
+# Netlist under check
+# ----------------------------------------------------------------------------
+
+# CHECK_DB is the last layout database of the flow. CHECK_NETLIST can name
+# any other netlist instead, such as a fault case.
+CHECK_DB        ?= $(PLACED_DB)
+LAYOUT_NETLIST  := $(VERIF)/layout/$(DESIGN).v
+CHECK_NETLIST   ?= $(LAYOUT_NETLIST)
+SCAN_REPORT     ?= $(BUILD)/place/scan_chains.rpt
+STAGES          := $(BUILD)/synth/stages
+
+$(LAYOUT_NETLIST): $(CHECK_DB) flow/export_netlist.tcl
+	mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ laypnr -exit -no_splash -threads $(CHECK_THREADS) -log $(@D)/export.log \
+	    flow/export_netlist.tcl > /dev/null || { tail -20 $(@D)/export.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Proved in two steps, the synthesized netlist against the RTL with the stages
+# of synthesis as hints, then the layout netlist against the synthesized one.
+# The direct proof of the RTL against the layout netlist stayed undecided.
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+LIBERTY_LIST    := [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]
+
+# Job file of folder $(1) from template $(2)
+equiv_job = sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(CHECK_THREADS)|" \
+    -e "s|@WALL@|$(EQUIV_WALL)|" $(2) > $(1)/job.yaml
+
+# The checker refuses inputs in its working folder and paths through a link,
+# and build is a link, so it runs in the real folder with its inputs in in/.
+# Its exit status goes to $(1)/status.
+define run_equivalence
+cd "$$(realpath $(1))" && { timeout $$(($(EQUIV_WALL) + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1; \
+    echo $$? > status; }
+grep -h "Verdict\|diagnosis" $(1)/eqcheck.out || tail -5 $(1)/eqcheck.out
+endef
+
+# Passes if the checker of folder $(1) exited with $(2)
+equiv_status = test "$$(cat $(1)/status)" = $(2) || { echo "$(1): FAILED, exit $$(cat $(1)/status), not $(2)"; exit 1; }
+
+# Synthesized netlist $(1) against the RTL in folder $(2)
+define equivalence_rtl
+test -f $(STAGES)/hints.lec || { echo "$(STAGES): synthesis wrote no stages"; exit 1; }
+rm -rf $(2) && mkdir -p $(2)/in
+gatesyn ref --top $(DESIGN) -G NUM_CHANNELS=$(NUM_CHANNELS) $(addprefix --lib ,$(SLOW_LIBS)) \
+    --remove-port scan_out --ignore-assertions --threads $(CHECK_THREADS) \
+    --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
+    || { tail -20 $(2)/ref.log; exit 1; }
+python3 scripts/prepare_netlist.py $(1) $(2)/in/net.v --top $(DESIGN) --remove-port scan_out
+cp -r $(STAGES) $(2)/in/stages
+$(call equiv_job,$(2),tools/equiv_rtl.yaml)
+$(call run_equivalence,$(2))
+endef
+
+# Layout netlist $(1) against the synthesized netlist in folder $(2). The
+# lockup latches, which only scan data inputs read, become wires, so that the
+# registers pair one to one.
+define equivalence_layout
+rm -rf $(2) && mkdir -p $(2)/in
+python3 scripts/prepare_netlist.py $(NETLIST) $(2)/in/golden.v --top $(DESIGN) --remove-port scan_out
+python3 scripts/prepare_netlist.py $(1) $(2)/in/net.v --top $(DESIGN) --remove-port scan_out \
+    --bypass 'scan_lockup_[0-9]*'
+$(call equiv_job,$(2),tools/equiv_layout.yaml)
+$(call run_equivalence,$(2))
+endef
+
+equiv: equiv-synth equiv-layout
+
+equiv-synth: $(NETLIST) $(RTL_FILES) tools/equiv_rtl.yaml scripts/prepare_netlist.py
+	$(call equivalence_rtl,$(NETLIST),$(VERIF)/equiv_synth)
+	$(call equiv_status,$(VERIF)/equiv_synth,0)
+	@echo "equiv-synth: PASSED, $(NETLIST) equals the RTL"
+
+equiv-layout: $(CHECK_NETLIST) $(NETLIST) tools/equiv_layout.yaml scripts/prepare_netlist.py
+	$(call equivalence_layout,$(CHECK_NETLIST),$(VERIF)/equiv_layout)
+	$(call equiv_status,$(VERIF)/equiv_layout,0)
+	@echo "equiv-layout: PASSED, $(CHECK_NETLIST) equals $(NETLIST)"
+
+# ----------------------------------------------------------------------------
+# Netlist and RTL simulation
+# ----------------------------------------------------------------------------
+
+SIM_MODELS      := $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_stdcell.v \
+                   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+# Testbench top $(1) on sources $(2) with the log $(3), in four states and
+# with zero delays. Only the testbench's own pass line passes.
+define simulate
+mkdir -p $(dir $(3))
+timeout $(SIM_TIMEOUT) poppy sim --top $(1) -G NUM_CHANNELS=$(NUM_CHANNELS) --seed 1 -nospecify \
+    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(patsubst %.log,%.cache,$(3)) \
+    $(2) > $(3) 2>&1; echo $$? > $(3).status
+tail -20 $(3)
+endef
+
+# Passes if the run of log $(1) passed
+passed = test "$$(cat $(1).status)" = 0 && grep -q "PASSED" $(1) \
+    || { echo "$(1): FAILED, exit $$(cat $(1).status)"; exit 1; }
+
+# Passes if the run of log $(1) failed with message $(2)
+failed_with = test "$$(cat $(1).status)" != 0 && grep -q "$(2)" $(1) \
+    || { echo "$(1): the fault was not found"; exit 1; }
+
+# Chain lengths as the flow reports them, one a line in hexadecimal
+$(VERIF)/scan/lengths.hex: $(SCAN_REPORT)
+	mkdir -p $(@D)
+	awk 'NR > 1 && $$1 ~ /^[0-9]+$$/ { printf "%x\n", $$2 }' $< > $@
+	test "$$(wc -l < $@)" = 16 || { echo "$<: no 16 chains"; rm -f $@; exit 1; }
+
+scan-sim: $(CHECK_NETLIST) $(VERIF)/scan/lengths.hex tests/scan_shift_tb.sv
+	$(call simulate,scan_shift_tb,$(SIM_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.sv \
+	    +lengths=$(VERIF)/scan/lengths.hex,$(VERIF)/scan/sim.log)
+	$(call passed,$(VERIF)/scan/sim.log)
+
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl: $(RTL_FILES) tests/four_state_tb.sv
+	$(call simulate,four_state_tb,$(SIM_MODELS) $(RTL_FILES) tests/four_state_tb.sv,$(VERIF)/four_state/rtl.log)
+	$(call passed,$(VERIF)/four_state/rtl.log)
+
+four-state-netlist: $(CHECK_NETLIST) tests/four_state_tb.sv
+	$(call simulate,four_state_tb,-DNETLIST $(SIM_MODELS) $(CHECK_NETLIST) tests/four_state_tb.sv,$(strip \
+	    $(VERIF)/four_state/netlist.log))
+	$(call passed,$(VERIF)/four_state/netlist.log)
+
+# ----------------------------------------------------------------------------
+# Fault cases, each of which its check must find
+# ----------------------------------------------------------------------------
+
+check-faults: equiv-fault scan-sim-fault four-state-fault
+
+equiv-fault: $(LAYOUT_NETLIST) $(NETLIST) tests/cases/netlist_gate_swap.py tools/equiv_layout.yaml
+	mkdir -p $(VERIF)/faults
+	python3 tests/cases/netlist_gate_swap.py $(LAYOUT_NETLIST) $(VERIF)/faults/gate_swap.v
+	$(call equivalence_layout,$(VERIF)/faults/gate_swap.v,$(VERIF)/equiv_fault)
+	$(call equiv_status,$(VERIF)/equiv_fault,1)
+	@echo "equiv-fault: PASSED, the swapped gate was found"
+
+scan-sim-fault: $(LAYOUT_NETLIST) $(VERIF)/scan/lengths.hex tests/cases/netlist_chain_cut.py tests/scan_shift_tb.sv
+	mkdir -p $(VERIF)/faults
+	python3 tests/cases/netlist_chain_cut.py $(LAYOUT_NETLIST) $(VERIF)/faults/chain_cut.v
+	$(call simulate,scan_shift_tb,$(SIM_MODELS) $(VERIF)/faults/chain_cut.v tests/scan_shift_tb.sv \
+	    +lengths=$(VERIF)/scan/lengths.hex,$(VERIF)/scan_fault/sim.log)
+	$(call failed_with,$(VERIF)/scan_fault/sim.log,scan shift FAILED)
+	@echo "scan-sim-fault: PASSED, the cut chain was found"
+
+FAULT_RTL       := $(VERIF)/four_state_fault/rtl
+four-state-fault: $(RTL_FILES) tests/cases/rtl_reset_removed.patch tests/four_state_tb.sv
+	rm -rf $(FAULT_RTL) && mkdir -p $(FAULT_RTL)/rtl
+	cp $(RTL_FILES) $(FAULT_RTL)/rtl/
+	patch -p1 -d $(FAULT_RTL) < tests/cases/rtl_reset_removed.patch
+	$(call simulate,four_state_tb,$(SIM_MODELS) $(addprefix $(FAULT_RTL)/,$(RTL_FILES)) tests/four_state_tb.sv,$(strip \
+	    $(VERIF)/four_state_fault/sim.log))
+	$(call failed_with,$(VERIF)/four_state_fault/sim.log,cycles with unknown control outputs)
+	@echo "four-state-fault: PASSED, the register without reset was found"
