@@ -49,10 +49,13 @@ set_max_fanout     8   [current_design]
 set_max_transition 1.5 [current_design]
 
 # ----------------------------------------------------------------------------
-# Tester ports (clk_scan)
+# Tester ports (clk_scan, against the mean clock arrival)
 # ----------------------------------------------------------------------------
 
-set_input_delay  -clock clk_scan -max 8.0 [concat $modulator_inputs $tester_inputs]
-set_input_delay  -clock clk_scan -min 0.0 [concat $modulator_inputs $tester_inputs]
-set_output_delay -clock clk_scan -max 8.0 [all_outputs]
-set_output_delay -clock clk_scan -min 0.0 [all_outputs]
+source /opt/signoff/sdc.tcl
+set tester_clock [at_mean_arrival clk_scan]
+
+set_input_delay  {*}$tester_clock -max 8.0 [concat $modulator_inputs $tester_inputs]
+set_input_delay  {*}$tester_clock -min 0.0 [concat $modulator_inputs $tester_inputs]
+set_output_delay {*}$tester_clock -max 8.0 [all_outputs]
+set_output_delay {*}$tester_clock -min 0.0 [all_outputs]

@@ -25,6 +25,10 @@ proc snap_up {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
 }
 
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-9) * $step}
+}
+
 # ----------------------------------------------------------------------------
 # Memories by master name
 # ----------------------------------------------------------------------------
@@ -69,11 +73,15 @@ if {[llength $delay_srams] != $channels || [llength $fifo_srams] != 2} {
 proc width_of {inst}  { microns [[$inst getMaster] getWidth] }
 proc height_of {inst} { microns [[$inst getMaster] getHeight] }
 
-# Channels 0 and 1 share the north row with the FIFO low half, the others the
-# south row with the high half.
-set north_count   [expr {($channels + 1) / 2}]
+# Channels lie north to south in the order of their pins. The northern half
+# of them share the north row with the FIFO low half, the southern half the
+# south row with the high half, and with an odd count the middle channel's
+# capture SRAM stands alone at mid-height in the west-middle column.
+set north_count   [expr {$channels / 2}]
+set middle        [expr {$channels % 2 ? $north_count : -1}]
+set south_first   [expr {$channels - $north_count}]
 set north_row     [concat [lrange $capture_srams 0 $north_count-1] [lindex $fifo_srams 0]]
-set south_row     [concat [lreverse [lrange $capture_srams $north_count end]] [lindex $fifo_srams 1]]
+set south_row     [concat [lreverse [lrange $capture_srams $south_first end]] [lindex $fifo_srams 1]]
 
 proc row_length {row} {
     set length [expr {$::macro_gap * ([llength $row] - 1)}]
@@ -152,7 +160,7 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # ----------------------------------------------------------------------------
-# SRAM rows and the delay-line block
+# SRAM rows, the middle capture SRAM and the delay-line column
 # ----------------------------------------------------------------------------
 
 proc place_sram {inst x y orientation} {
@@ -176,33 +184,51 @@ foreach inst $south_row {
     set x [expr {$x + [width_of $inst] + $macro_gap}]
 }
 
-# Delay lines in a block west of the FIFO column, upper pair facing north and
-# lower pair facing south, so that each macro's pins face the half of the core
-# that holds its channel.
-set fifo_width   [width_of [lindex $fifo_srams 0]]
+# The middle channel's capture SRAM stands east of the interface column, its
+# halo clear of it, with its pins facing south.
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
+if {$middle >= 0} {
+    set inst [lindex $capture_srams $middle]
+    set x [snap_up [expr {$core_x0 + $west_column + $macro_halo}] $site_width]
+    set y [snap_up [expr {$core_middle - [height_of $inst] / 2}] $row_height]
+    place_sram $inst $x $y R0
+}
+
+# Delay lines in one column, channel 0 at the top, centred in height, west of
+# the FIFO column. Every pin edge lies on one long side of the macro, so the
+# macros stand in face-to-face pairs, even channels R0 facing south and odd
+# channels MX facing north, with delay_face_space of rows between facing pin
+# edges for the read-data flops and 40 um between backs. A last odd-count
+# macro faces south into open core.
 set delay_width  [width_of [lindex $delay_srams 0]]
 set delay_height [height_of [lindex $delay_srams 0]]
-set columns      $north_count
-set block_width  [expr {$columns * $delay_width + ($columns - 1) * $macro_gap}]
-set block_x0     [snap_up [expr {$core_x1 - $fifo_width - $macro_gap - $block_width}] $site_width]
-set block_y0     [snap_up [expr {($core_y0 + $core_y1) / 2 - $delay_height - $macro_gap / 2}] $row_height]
-set upper_y      [expr {$block_y0 + $delay_height + $macro_gap}]
-set upper_pair   {}
-set lower_pair   {}
-for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$block_x0 + $column * ($delay_width + $macro_gap)}]
-    set upper [lindex $delay_srams $column]
-    place_sram $upper $x $upper_y MX
-    lappend upper_pair $upper
-    set lower [expr {$channels - 1 - $column}]
-    if {$lower >= $north_count} {
-        place_sram [lindex $delay_srams $lower] $x $block_y0 R0
-        lappend lower_pair [lindex $delay_srams $lower]
+set face_gap     [expr {$delay_face_space + 2 * $macro_halo}]
+set gaps         {}
+for {set channel 0} {$channel < $channels - 1} {incr channel} {
+    lappend gaps [expr {$channel % 2 ? $macro_gap : $face_gap}]
+}
+set column_height [expr {$channels * $delay_height + [tcl::mathop::+ 0 {*}$gaps]}]
+set fifo_width   [width_of [lindex $fifo_srams 0]]
+set column_x0    [snap_down [expr {$core_x1 - $fifo_width - $macro_gap - $delay_width}] $site_width]
+set column_y1    [expr {[snap_up [expr {$core_middle - $column_height / 2}] $row_height] + $column_height}]
+set row_clear    [expr {$core_y1 - [height_of [lindex $fifo_srams 0]] - 2 * $macro_halo}]
+if {$column_y1 > $row_clear || $column_y1 - $column_height < $core_y0 + $core_y1 - $row_clear} {
+    error "the delay-line column does not fit between the macro rows"
+}
+set delay_column {}
+set y $column_y1
+for {set channel 0} {$channel < $channels} {incr channel} {
+    set inst [lindex $delay_srams $channel]
+    set y [expr {$y - $delay_height}]
+    place_sram $inst $column_x0 $y [expr {$channel % 2 ? "MX" : "R0"}]
+    lappend delay_column $inst
+    if {$channel < $channels - 1} {
+        set y [expr {$y - [lindex $gaps $channel]}]
     }
 }
 
 # Soft blockages over the gaps between neighbouring macros keep logic out of
-# them, because the macros' own pin wires crowd the ends of these gaps.
+# them, because the macros' own pin wires crowd these gaps.
 proc gap_blockages {row} {
     for {set index 1} {$index < [llength $row]} {incr index} {
         set left  [[lindex $row $index-1] getBBox]
@@ -214,10 +240,15 @@ proc gap_blockages {row} {
 }
 gap_blockages $north_row
 gap_blockages $south_row
-gap_blockages $upper_pair
-gap_blockages $lower_pair
-set lower_y1 [expr {$block_y0 + $delay_height}]
-create_blockage -soft -region [list $block_x0 $lower_y1 [expr {$block_x0 + $block_width}] $upper_y]
+# Only the gaps between backs are blocked. The gaps between pin edges hold
+# the read-data flops.
+for {set index 1} {$index < $channels} {incr index} {
+    if {[lindex $gaps $index-1] != $macro_gap} continue
+    set upper [[lindex $delay_column $index-1] getBBox]
+    set lower [[lindex $delay_column $index] getBBox]
+    create_blockage -soft -region [list [microns [$upper xMin]] [microns [$lower yMax]] \
+                                       [microns [$upper xMax]] [microns [$upper yMin]]]
+}
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -305,6 +336,40 @@ foreach term [$block getBTerms] {
         error "port [$term getName] has no pin"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------------
+
+# Each tree's root multiplexer stands in the first row beside its clock pin,
+# fixed, so that the tree starts at the entry and not where the placer would
+# pull it, at the centre of its loads.
+proc place_root {pattern port} {
+    set roots {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            lappend roots $inst
+        }
+    }
+    if {[llength $roots] != 1} {
+        error "expected one clock root matching $pattern, found [llength $roots]"
+    }
+    set root [lindex $roots 0]
+    set pin [lindex [[$::block findBTerm $port] getBPins] 0]
+    set pin_y [microns [[$pin getBBox] yCenter]]
+    set pin_x [microns [[$pin getBBox] xCenter]]
+    set width [microns [[$root getMaster] getWidth]]
+    set x [expr {$pin_x < $::core_x0 ? $::core_x0 : [snap_down [expr {$::core_x1 - $width}] $::site_width]}]
+    set row [expr {int(($pin_y - $::core_y0) / $::row_height)}]
+    set row [expr {max(0, min($row, int(($::core_y1 - $::core_y0) / $::row_height) - 1))}]
+    set y [expr {$::core_y0 + $row * $::row_height}]
+    $root setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $root setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $root setPlacementStatus FIRM
+    puts [format "clock root %s at %.2f %.2f" [$root getName] $x $y]
+}
+place_root u_clk_mod_mux* clk_mod
+place_root u_clk_bb_mux* clk_bb
 
 write_db $::env(OUT_DB)
 stage_done floorplan

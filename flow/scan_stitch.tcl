@@ -13,41 +13,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Scan flops and their clock domains
 # ----------------------------------------------------------------------------
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-# Follows a clock net back through gates and buffers to the root multiplexer.
-proc clock_domain {net} {
-    if {[dict exists $::domain_of_net $net]} {
-        return [dict get $::domain_of_net $net]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-        error "clock net [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[string match *clk_mod_mux* $name]} {
-        set domain clk_mod
-    } elseif {[string match *clk_bb_mux* $name]} {
-        set domain clk_bb
-    } elseif {$master eq "sg13g2_slgcp_1"} {
-        set domain [clock_domain [[$inst findITerm CLK] getNet]]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-        set domain [clock_domain [[$inst findITerm A] getNet]]
-    } else {
-        error "clock net [$net getName] is driven by $name ($master)"
-    }
-    dict set ::domain_of_net $net $domain
-    return $domain
-}
-
-set domain_of_net [dict create]
 set scan_masters  [dict values [dict create {*}$scan_cells]]
 set flops {clk_mod {} clk_bb {}}
 foreach inst [$block getInsts] {
@@ -158,6 +123,7 @@ proc mean_x {chain} {
 set chains [lmap entry [lsort -real -index 0 [lmap chain $chains { list [mean_x $chain] $chain }]] { lindex $entry 1 }]
 
 # Removes a net that drives nothing, with its drivers and what only they read.
+# A tie net that placement holds keeps its hold once the driver is gone.
 proc remove_unloaded {net} {
     if {[$net getBTermCount] > 0} return
     foreach iterm [$net getITerms] {
@@ -166,10 +132,21 @@ proc remove_unloaded {net} {
     set inputs {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        set held {}
         foreach pin [$inst getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+            set input [$pin getNet]
+            if {[$pin isInputSignal] && $input ne "NULL"} {
+                lappend inputs $input
+                if {[$input isDoNotTouch]} {
+                    $input setDoNotTouch 0
+                    lappend held $input
+                }
+            }
         }
         odb::dbInst_destroy $inst
+        foreach input $held {
+            $input setDoNotTouch 1
+        }
     }
     odb::dbNet_destroy $net
     foreach input [lsort -unique $inputs] {

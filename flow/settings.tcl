@@ -16,6 +16,8 @@ set core_margin_x      20.16
 set core_margin_y      18.90
 set macro_halo         40.0
 set macro_gap          40.0
+set west_column        250.0
+set delay_face_space   150.0
 set pin_layer_side     Metal3
 set pin_layer_bottom   Metal2
 
@@ -38,19 +40,6 @@ set sram_strap_pitch   12.6
 set sram_strap_offset  3.0
 
 # ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-set signal_layers      Metal1-Metal5
-set clock_layers       Metal3-Metal5
-
-# ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-
-set place_density      0.68
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -60,3 +49,40 @@ set lockup_cell        sg13g2_dllrq_1
 set tie_high_cell      sg13g2_tiehi
 set scan_cells         {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan_column_width  60.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers      Metal1-Metal5
+set clock_layers       Metal3-Metal5
+set place_density      0.68
+set place_setup_margin 0.0
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set cts_cluster_size   8
+set cts_max_skew       0.20
+set early_offset       0.40
+set cts_setup_margin   0.0
+set hold_margin        0.05
+
+# Hold uncertainty at the SRAM clock pins and the modulator interface
+# registers, the constraints' 0.05 ns and a margin of 0.1 ns. The macros'
+# hold times are large and coarsely modelled, and input hold binds at the
+# slow corner, where sign-off's wires read slower than the flow's.
+set early_uncertainty  0.15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set adjust_metal2      0.65
+set adjust_metal3      0.50
+set adjust_upper       0.15
+set route_setup_margin 0.0
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

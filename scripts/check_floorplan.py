@@ -23,6 +23,9 @@ SCAN_CHAINS = 16
 SCAN_BALANCE = 0.10
 SIGNAL_LAYERS = "Metal1-Metal5"
 LOCKUP_CELL = "sg13g2_dllrq_1"
+REQUIRED_SETTINGS = ["core_utilization", "aspect_ratio", "core_margin_x", "core_margin_y", "macro_halo",
+                     "macro_gap", "west_column", "delay_face_space", "scan_chains", "scan_balance",
+                     "signal_layers", "clock_layers"]
 
 SIDES = [
     (re.compile(r"^(mod_.*|clk_mod|rst_mod_n)$"), "west"),
@@ -186,11 +189,17 @@ def check_outline(design, masters, settings, report):
     return core
 
 
-def check_macros(design, masters, core, report):
+def channel_index(name):
+    match = re.search(r"\[(\d+)\]", name)
+    return int(match.group(1)) if match else None
+
+
+def check_macros(design, masters, settings, channels, core, report):
     dbu = design["dbu"]
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["block"]}
-    report.item("macro count", len(macros) == 10, f"{len(macros)} macros")
+    expected_count = 2 * channels + 2
+    report.item("macro count", len(macros) == expected_count, f"{len(macros)} macros (expected {expected_count})")
 
     halo = HALO_UM * dbu
     short = [name for name, component in macros.items()
@@ -198,11 +207,12 @@ def check_macros(design, masters, core, report):
     report.item("macro halos", not short, f"{len(macros) - len(short)} of {len(macros)} with {HALO_UM:.0f} um"
                 + (f"; short: {', '.join(short[:3])}" if short else ""))
 
-    boxes = []
+    boxes = {}
     for name, component in macros.items():
         width, height = masters[component["master"]]["size"]
         x, y = component["place"]
-        boxes.append((name, x - halo, y - halo, x + width * dbu + halo, y + height * dbu + halo))
+        boxes[name] = (x, y, x + width * dbu, y + height * dbu)
+
     intruders = 0
     for name, component in design["components"].items():
         if name in macros or component["place"] is None:
@@ -210,29 +220,127 @@ def check_macros(design, masters, core, report):
         width, height = masters[component["master"]]["size"]
         x, y = component["place"]
         cx, cy = x + width * dbu / 2, y + height * dbu / 2
-        if any(box[1] < cx < box[3] and box[2] < cy < box[4] for box in boxes):
+        if any(box[0] - halo < cx < box[2] + halo and box[1] - halo < cy < box[3] + halo for box in boxes.values()):
             intruders += 1
     report.item("macro keep-out", intruders == 0, f"{intruders} cells inside a halo")
 
-    wrong = []
-    core_y0, core_y1 = core[1], core[3]
-    middle = (core_y0 + core_y1) / 2
+    # Macros lie inside the core and keep the gap between each other.
+    gap = float(settings["macro_gap"]) * dbu
+    crowded = []
+    names = sorted(boxes)
+    for index, name in enumerate(names):
+        x0, y0, x1, y1 = boxes[name]
+        if x0 < core[0] or y0 < core[1] or x1 > core[2] or y1 > core[3]:
+            crowded.append(f"{name} outside the core")
+        for other in names[index + 1:]:
+            ox0, oy0, ox1, oy1 = boxes[other]
+            if x0 - gap < ox1 - 1 and ox0 < x1 + gap - 1 and y0 - gap < oy1 - 1 and oy0 < y1 + gap - 1:
+                crowded.append(f"{name} and {other} closer than the gap")
+    report.item("macro spacing", not crowded, f"inside the core, {gap / dbu:.0f} um apart"
+                + (f"; {'; '.join(crowded[:2])}" if crowded else ""))
+
+    check_rows(design, macros, boxes, settings, channels, core, report)
+    check_delay_column(design, macros, boxes, settings, channels, core, report)
+
+
+def check_rows(design, macros, boxes, settings, channels, core, report):
+    dbu = design["dbu"]
+    core_x0, core_y0, core_x1, core_y1 = core
+    middle_y = (core_y0 + core_y1) / 2
+    north_count = channels // 2
+    faults = []
+
+    # North row R0 flush with the core top, south row MX flush with its bottom,
+    # channels west to east with the FIFO half at the east end.
+    rows = {"north": [], "south": []}
+    lone = []
     for name, component in macros.items():
-        master = component["master"]
-        height = masters[master]["size"][1] * dbu
-        x, y = component["place"]
-        north = y + height / 2 > middle
-        if master in (CAPTURE, FIFO):
-            on_edge = abs(y + height - core_y1) < 1 if north else abs(y - core_y0) < 1
-            expected = "N" if north else "FS"
-            if not on_edge:
-                wrong.append(f"{name} off its row")
+        if component["master"] not in (CAPTURE, FIFO):
+            continue
+        x0, y0, x1, y1 = boxes[name]
+        if abs(y1 - core_y1) < 1:
+            rows["north"].append(name)
+        elif abs(y0 - core_y0) < 1:
+            rows["south"].append(name)
         else:
-            expected = "FS" if north else "N"
-        if component["orient"] != expected:
-            wrong.append(f"{name} {component['orient']} (expected {expected})")
-    report.item("macro orientation", not wrong, "north row R0, south row MX, delay lines facing out"
-                + (f"; {'; '.join(wrong[:3])}" if wrong else ""))
+            lone.append(name)
+    for row, orientation in (("north", "N"), ("south", "FS")):
+        ordered = sorted(rows[row], key=lambda name: boxes[name][0])
+        captures = [channel_index(name) for name in ordered if macros[name]["master"] == CAPTURE]
+        fifos = [name for name in ordered if macros[name]["master"] == FIFO]
+        wanted = list(range(north_count)) if row == "north" else list(range(channels - 1, channels - 1 - north_count, -1))
+        if captures != wanted:
+            faults.append(f"{row} row holds captures {captures}, expected {wanted}")
+        half = "low" if row == "north" else "high"
+        if len(fifos) != 1 or ordered[-1] != fifos[0] or half not in fifos[0]:
+            faults.append(f"{row} row does not end with the FIFO {half} half")
+        if ordered and abs(boxes[ordered[-1]][2] - core_x1) > 1:
+            faults.append(f"{row} row is not flush with the east edge")
+        for name in ordered:
+            if macros[name]["orient"] != orientation:
+                faults.append(f"{name} {macros[name]['orient']} (expected {orientation})")
+    report.item("macro rows", not faults, "north row R0, south row MX, FIFO halves at the east end"
+                + (f"; {'; '.join(faults[:3])}" if faults else ""))
+
+    # With an odd count the middle channel's capture SRAM stands alone at
+    # mid-height, R0, east of the interface column and west of the middle.
+    faults = []
+    expected = [north_count] if channels % 2 else []
+    found = sorted(channel_index(name) for name in lone)
+    if found != expected:
+        faults.append(f"captures off the rows {found}, expected {expected}")
+    west_column = float(settings["west_column"]) * dbu
+    for name in lone:
+        x0, y0, x1, y1 = boxes[name]
+        if macros[name]["orient"] != "N":
+            faults.append(f"{name} {macros[name]['orient']} (expected N)")
+        if abs((y0 + y1) / 2 - middle_y) > 3.78 * dbu:
+            faults.append(f"{name} not at mid-height")
+        if x0 - HALO_UM * dbu < core_x0 + west_column - 1 or x1 > (core_x0 + core_x1) / 2:
+            faults.append(f"{name} not in the west-middle column")
+    report.item("middle capture", not faults,
+                (f"channel {expected[0]} at mid-height, R0" if expected else "none at an even count")
+                + (f"; {'; '.join(faults[:3])}" if faults else ""))
+
+
+def check_delay_column(design, macros, boxes, settings, channels, core, report):
+    dbu = design["dbu"]
+    core_x0, core_y0, core_x1, core_y1 = core
+    gap = float(settings["macro_gap"]) * dbu
+    face_gap = (float(settings["delay_face_space"]) + 2 * HALO_UM) * dbu
+    faults = []
+    column = sorted((name for name, component in macros.items() if component["master"] == DELAY),
+                    key=lambda name: -boxes[name][1])
+    order = [channel_index(name) for name in column]
+    if order != list(range(channels)):
+        faults.append(f"channels {order} from the top, expected 0 to {channels - 1}")
+    if len({boxes[name][0] for name in column}) != 1:
+        faults.append("not one column")
+
+    # Face-to-face pairs: even channels R0 facing south, odd channels MX
+    # facing north, pin edges apart by the face space and halos, backs 40 um.
+    for index, (upper, lower) in enumerate(zip(column, column[1:])):
+        expected = gap if index % 2 else face_gap
+        if abs(boxes[upper][1] - boxes[lower][3] - expected) > 1:
+            faults.append(f"{upper} and {lower} {(boxes[upper][1] - boxes[lower][3]) / dbu:.0f} um apart, "
+                          f"expected {expected / dbu:.0f}")
+    for index, name in enumerate(column):
+        expected = "FS" if index % 2 else "N"
+        if macros[name]["orient"] != expected:
+            faults.append(f"{name} {macros[name]['orient']} (expected {expected})")
+
+    # Centred in height, east of the middle and west of the FIFO column.
+    fifo_x0 = min((boxes[name][0] for name, component in macros.items() if component["master"] == FIFO),
+                  default=core_x1)
+    if column:
+        top, bottom = boxes[column[0]][3], boxes[column[-1]][1]
+        if abs((top + bottom) / 2 - (core_y0 + core_y1) / 2) > 3.78 * dbu:
+            faults.append("not centred in height")
+        x0, x1 = boxes[column[0]][0], boxes[column[0]][2]
+        if x0 < (core_x0 + core_x1) / 2 or x1 + gap > fifo_x0 + 1:
+            faults.append("not in the east-middle column")
+    report.item("delay-line column", not faults, f"{len(column)} delay lines, channel 0 at the top, "
+                "face-to-face pairs" + (f"; {'; '.join(faults[:3])}" if faults else ""))
 
 
 def channel_of(name):
@@ -243,7 +351,7 @@ def channel_of(name):
     return int(match.group(2)) // per_channel
 
 
-def check_pins(design, report):
+def check_pins(design, channels, report):
     x0, y0, x1, y1 = design["die"]
     misplaced = []
     sides = {}
@@ -281,7 +389,7 @@ def check_pins(design, report):
             low, high = spans.get(channel, (place[1], place[1]))
             spans[channel] = (min(low, place[1]), max(high, place[1]))
     ordered = all(spans[channel][0] > spans[channel + 1][1] for channel in range(len(spans) - 1))
-    report.item("channel order", bool(spans) and ordered, f"{len(spans)} channels north to south")
+    report.item("channel order", len(spans) == channels and ordered, f"{len(spans)} channels north to south")
 
 
 def check_chains(design, masters, report):
@@ -315,38 +423,51 @@ def check_chains(design, masters, report):
             return domain(net_of.get((inst, "A")), depth + 1)
         return "unknown"
 
-    # Loads of a net, through the buffers that placement repair put on it.
-    def reached(net, depth=0):
+    # Loads of a net, through the buffers, inverters and delay cells that
+    # repair put on it, each with the count of inversions on the way.
+    repeaters = {"sg13g2_buf_": ("X", 0), "sg13g2_inv_": ("Y", 1), "sg13g2_dlygate": ("X", 0)}
+
+    def reached(net, depth=0, inversions=0):
         found = []
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN":
-                found.append((inst, pin))
+                found.append((inst, pin, inversions))
                 continue
             master = design["components"][inst]["master"]
             if (inst, pin) == drivers.get(net):
                 continue
-            if master.startswith("sg13g2_buf_") and pin == "A" and depth < 64:
-                found.extend(reached(net_of.get((inst, "X")), depth + 1))
+            kind = next((value for prefix, value in repeaters.items() if master.startswith(prefix)), None)
+            if kind is not None and pin == "A" and depth < 64:
+                output, inverts = kind
+                found.extend(reached(net_of.get((inst, output)), depth + 1, inversions + inverts))
             else:
-                found.append((inst, pin))
+                found.append((inst, pin, inversions))
         return found
 
     lengths = []
     faults = []
+    inverting = []
     for chain in range(SCAN_CHAINS):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         end = ("PIN", f"scan_out[{chain}]")
         flops = []
         previous_domain = None
         through_lockup = False
-        while net is not None and end not in reached(net):
-            step = [(inst, pin) for inst, pin in reached(net)
+        inversions = 0
+        while net is not None:
+            loads = reached(net)
+            ends = [count for inst, pin, count in loads if (inst, pin) == end]
+            if ends:
+                inversions += ends[0]
+                break
+            step = [(inst, pin, count) for inst, pin, count in loads
                     if inst != "PIN" and (pin == "SCD" or design["components"][inst]["master"] == LOCKUP_CELL)]
             if len(step) != 1:
                 faults.append(f"chain {chain} breaks after {len(flops)} flops")
                 net = None
                 break
-            inst, pin = step[0]
+            inst, pin, count = step[0]
+            inversions += count
             if design["components"][inst]["master"] == LOCKUP_CELL:
                 through_lockup = True
             else:
@@ -362,14 +483,17 @@ def check_chains(design, masters, report):
                 faults.append(f"chain {chain} does not reach {end[1]}")
             continue
         lengths.append(len(flops))
+        if inversions % 2:
+            inverting.append(chain)
         last = flops[-1] if flops else ""
         if "sync" in last.lower():
-            following = [inst for inst, pin in reached(net) if pin == "D" and "sync" in inst.lower()]
+            following = [inst for inst, pin, count in reached(net) if pin == "D" and "sync" in inst.lower()]
             if following:
                 faults.append(f"chain {chain} ends on the synchronizer stage {last}")
 
     report.item("scan chains", not faults and len(lengths) == SCAN_CHAINS,
-                f"{len(lengths)} of {SCAN_CHAINS} traced" + (f"; {'; '.join(faults[:3])}" if faults else ""))
+                f"{len(lengths)} of {SCAN_CHAINS} traced, inverting: {inverting or 'none'}"
+                + (f"; {'; '.join(faults[:3])}" if faults else ""))
     if lengths:
         spread = (max(lengths) - min(lengths)) / max(lengths)
         report.item("scan balance", spread <= SCAN_BALANCE,
@@ -378,6 +502,9 @@ def check_chains(design, masters, report):
 
 
 def check_settings(settings, report):
+    missing = [name for name in REQUIRED_SETTINGS if name not in settings]
+    report.item("settings present", not missing, f"{len(REQUIRED_SETTINGS) - len(missing)} of {len(REQUIRED_SETTINGS)}"
+                + (f"; missing {', '.join(missing)}" if missing else ""))
     checks = [
         ("core_utilization", lambda value: abs(float(value) - UTILIZATION) < 1e-9, f"{UTILIZATION}"),
         ("aspect_ratio", lambda value: abs(float(value) - ASPECT) < 1e-9, f"{ASPECT}"),
@@ -408,6 +535,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--channels", type=int, required=True)
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef)
@@ -416,10 +544,13 @@ def main():
     report = Report()
 
     check_settings(settings, report)
+    if any(name not in settings for name in REQUIRED_SETTINGS):
+        print(f"FLOORPLAN CHECK FAILED: {report.misses} misses")
+        return 1
     core = check_outline(design, masters, settings, report)
     if core is not None:
-        check_macros(design, masters, core, report)
-    check_pins(design, report)
+        check_macros(design, masters, settings, arguments.channels, core, report)
+    check_pins(design, arguments.channels, report)
     check_chains(design, masters, report)
 
     if report.misses:

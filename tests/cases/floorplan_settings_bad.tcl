@@ -16,6 +16,8 @@ set core_margin_x      20.16
 set core_margin_y      18.90
 set macro_halo         20.0
 set macro_gap          40.0
+set west_column        250.0
+set delay_face_space   150.0
 set pin_layer_side     Metal3
 set pin_layer_bottom   Metal2
 

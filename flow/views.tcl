@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# views.tcl  Abstract and timing views for chip integration
+# ----------------------------------------------------------------------------
+
+if {$::env(VIEW) eq "liberty"} {
+    set stage_corners [list $::env(CORNER)]
+}
+source $::env(FLOW_DIR)/common.tcl
+
+switch $::env(VIEW) {
+    lef {
+        read_db $::env(IN_DB)
+        write_abstract_lef -bloat_occupied_layers $::env(OUT)
+    }
+    liberty {
+        set ::clock_tree_built 1
+        load_stage $::env(IN_DB)
+        read_spef $::env(SPEF)
+        write_timing_model -library_name goldcrest_dbe_$::env(CORNER) $::env(OUT)
+    }
+    default {
+        error "unknown view $::env(VIEW)"
+    }
+}
+stage_done views
