@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# prepare_netlist.py  Netlist copy for the equivalence check
+# ----------------------------------------------------------------------------
+"""Writes a copy of a flat Verilog netlist in which the named ports of the top
+module are internal wires, and latches whose instance names match a pattern
+are replaced by a connection from D to Q."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+
+def remove_ports(text, top, names):
+    header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\)\s*;", text, re.S)
+    if header is None:
+        sys.exit(f"prepare_netlist: module {top} not found")
+    ports = [name.strip() for name in header.group(1).split(",") if name.strip()]
+    missing = [name for name in names if name not in ports]
+    if missing:
+        sys.exit(f"prepare_netlist: {top} has no port {', '.join(missing)}")
+    kept = [port for port in ports if port not in names]
+    body_end = text.find("endmodule", header.end())
+    body = text[header.end():body_end]
+
+    # Declarations become wires, so drivers and loads stay connected
+    for name in names:
+        declaration = re.compile(r"^(\s*)(?:input|output|inout)(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)" +
+                                 re.escape(name) + r"\s*;", re.M)
+        body, count = declaration.subn(lambda match: match.group(1) + "wire" + match.group(2) + name + ";", body)
+        if count != 1:
+            sys.exit(f"prepare_netlist: {count} declarations of {name} in {top}")
+
+    new_header = "module " + top + " (" + ",\n    ".join(kept) + ");"
+    return text[:header.start()] + new_header + body + text[body_end:]
+
+
+def bypass_latches(text, pattern):
+    instance = re.compile(r"^(\s*)(\S+)\s+(\\\S+\s|\S+)\s*\(([^;]*)\)\s*;[ \t]*\n", re.M)
+    bypassed = []
+
+    def replace(match):
+        name = match.group(3).strip()
+        if match.group(2) in ("module", "assign") or not fnmatch.fnmatchcase(name, pattern):
+            return match.group(0)
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(4))}
+        if "D" not in pins or "Q" not in pins:
+            sys.exit(f"prepare_netlist: {name} ({match.group(2)}) has no D and Q")
+        bypassed.append(name)
+        # An escaped name ends at white space, so one stays before the semicolon
+        return f"{match.group(1)}assign {pins['Q']} = {pins['D']} ;\n"
+
+    return instance.sub(replace, text), bypassed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
+    parser.add_argument("--bypass", metavar="PATTERN", help="instance names of latches to bypass")
+    args = parser.parse_args()
+
+    with open(args.netlist) as source:
+        text = source.read()
+    if args.remove_port:
+        text = remove_ports(text, args.top, args.remove_port)
+    bypassed = []
+    if args.bypass:
+        text, bypassed = bypass_latches(text, args.bypass)
+    with open(args.output, "w") as target:
+        target.write(text)
+    print(f"prepare_netlist: {len(args.remove_port)} ports made internal, {len(bypassed)} latches bypassed"
+          + (f" ({', '.join(bypassed)})" if bypassed else ""))
+
+
+if __name__ == "__main__":
+    main()
