@@ -203,6 +203,36 @@ clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+SIGNOFF_OUT     := build/signoff
+SIGNOFF_CORES   ?= 8
+
+.PHONY: ci ci-model ci-function ci-early ci-layout signoff
+
+# Each sign-off run gets its own folder, because a run empties its folder first.
+ci: ci-model ci-function gds check-floorplan ci-early ci-layout equiv scan-sim four-state
+
+ci-model:
+	python3 model/check.py --quick
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(SIGNOFF_OUT)/function
+
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+
+ci-layout: $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout
+
+signoff: gds views check-floorplan equiv scan-sim four-state
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+# ----------------------------------------------------------------------------
 # Equivalence and netlist simulation
 # ----------------------------------------------------------------------------
 
