@@ -57,8 +57,10 @@ while {[llength $items] > 8} {
     foreach group [group_by_place $items] {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+        # Buffers and nets take different names, since parasitics and
+        # netlists map one name to one object.
         set name "scan_enable_${level}_$buffers"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm X] connect $net
         foreach item $group {
@@ -74,7 +76,7 @@ while {[llength $items] > 8} {
 }
 # A root buffer beside the pin drives the top level, so that the port sees
 # one load and the long top wires a strong driver.
-set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] scan_enable_root]
+set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] scan_enable_root_buffer]
 set root_net [odb::dbNet_create $block scan_enable_root]
 [$root findITerm X] connect $root_net
 foreach item $items {
@@ -165,7 +167,7 @@ set target [expr {[get_property [root_input clk_mod A1] arrival_max_rise] + $fun
 lassign [[[$block findITerm [get_full_name $scan_input]] getInst] getLocation] root_x root_y
 set delays 0
 while {[get_property $scan_input arrival_max_rise] < $target - 0.05} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $scan_input -buffer_name scan_delay -net_name scan_delay \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $scan_input -buffer_name scan_delay -net_name scan_delay_net \
         -location [list [expr {$root_x / $dbu - 10.0 * ($delays + 1)}] [expr {$root_y / $dbu}]]
     estimate_parasitics -placement
     incr delays

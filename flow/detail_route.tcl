@@ -22,6 +22,12 @@ repair_routed_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
     -route_args [list -output_drc $::env(REPORT_DIR)/drc.rpt]
 
+# Antennas again on the final wires. The sign-off's checker found a Metal2
+# wire into an SRAM address pin at a ratio of 321 that the repair on global
+# routes had left, so bridges or diodes are added here and routed.
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -output_drc $::env(REPORT_DIR)/drc.rpt -verbose 1
+
 # ----------------------------------------------------------------------------
 # Fill and checks
 # ----------------------------------------------------------------------------

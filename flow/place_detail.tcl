@@ -49,7 +49,7 @@ foreach tie $ties {
     foreach group [group_by_place $loads] {
         set name "tie_$tie_count"
         set cell [odb::dbInst_create $block $master $name]
-        set group_net [odb::dbNet_create $block $name]
+        set group_net [odb::dbNet_create $block "${name}_net"]
         [$cell findITerm $pin] connect $group_net
         foreach load $group {
             [lindex $load 0] connect $group_net
@@ -58,7 +58,7 @@ foreach tie $ties {
         set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        set_dont_touch [get_nets $name]
+        set_dont_touch [get_nets "${name}_net"]
         incr tie_count
     }
 }
@@ -83,7 +83,7 @@ foreach port {clk_mod clk_bb clk_scan} {
     set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - $row_height * $dbu) / $dbu}]
     set port_net [get_nets [[[$block findBTerm $port] getNet] getName]]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $port_net -buffer_name ${port}_port \
-                    -net_name ${port}_port -location [list $x $y]]
+                    -net_name ${port}_port_net -location [list $x $y]]
     set_dont_touch $port_net
     set_dont_touch $buffer
 }

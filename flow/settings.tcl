@@ -67,7 +67,7 @@ set cts_cluster_size   8
 set cts_max_skew       0.20
 set early_offset       0.40
 set cts_setup_margin   0.0
-set hold_margin        0.05
+set hold_margin        0.08
 
 # Hold uncertainty at the SRAM clock pins and the modulator interface
 # registers, the constraints' 0.05 ns and a margin of 0.1 ns. The macros'
@@ -84,5 +84,5 @@ set adjust_metal3      0.50
 set adjust_upper       0.15
 set route_setup_margin 0.0
 set antenna_cell       sg13g2_antennanp
-set antenna_margin     10
+set antenna_margin     30
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
