@@ -199,6 +199,51 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
 
+# ----------------------------------------------------------------------------
+# Checks of the final layout
+# ----------------------------------------------------------------------------
+
+CHECK_DIR       := $(BUILD)/checks
+CHECK_THREADS   ?= 4
+LAYOUT_CHECK_INPUTS := $(FINAL_DEF) $(FINAL_SPEF) scripts/load_layout.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+# Script $(1) in mode $(2) on the DEF $(3), with the log $(4) and its reports
+# beside it. Each mode gets a session of its own, because the port delays
+# against the mean clock arrival can be set for one mode only in a session.
+layout_check = mkdir -p $(dir $(4)); MODE=$(2) DEF=$(3) SPEF=$(FINAL_SPEF) REPORT_DIR=$(dir $(4)) \
+    THREADS=$(CHECK_THREADS) openroad -exit -no_splash -no_init -threads $(CHECK_THREADS) $(1) > $(4) 2>&1; \
+    status=$$?; grep -v "^\[INFO" $(4); test $$status = 0
+
+check-hold: $(LAYOUT_CHECK_INPUTS) scripts/check_hold.tcl
+	failed=0; for mode in func shift; do \
+	    $(call layout_check,scripts/check_hold.tcl,$$mode,$(FINAL_DEF),$(CHECK_DIR)/hold_$$mode.log) || failed=1; \
+	done; test $$failed = 0
+
+check-clocks: $(LAYOUT_CHECK_INPUTS) scripts/check_clocks.tcl
+	failed=0; for mode in func shift; do \
+	    $(call layout_check,scripts/check_clocks.tcl,$$mode,$(FINAL_DEF),$(CHECK_DIR)/clocks_$$mode.log) || failed=1; \
+	done; test $$failed = 0
+
+sram-slack: $(LAYOUT_CHECK_INPUTS) scripts/sram_slack.tcl
+	$(call layout_check,scripts/sram_slack.tcl,func,$(FINAL_DEF),$(CHECK_DIR)/sram_slack.log)
+
+# Fault cases, each of which its check must find
+check-hold-fault: $(LAYOUT_CHECK_INPUTS) scripts/check_hold.tcl tests/cases/def_cell_swap.py
+	mkdir -p $(CHECK_DIR)/faults
+	python3 tests/cases/def_cell_swap.py hold-chain $(FINAL_DEF) $(CHECK_DIR)/faults/hold_chain.def
+	! { $(call layout_check,scripts/check_hold.tcl,func,$(CHECK_DIR)/faults/hold_chain.def,$(CHECK_DIR)/faults/hold_chain.log); }
+	grep -q "^hold slack func_typical: .*FAIL$$" $(CHECK_DIR)/faults/hold_chain.log \
+	    || { echo "check-hold-fault: the stripped hold path was not found"; exit 1; }
+	@echo "check-hold-fault: PASSED, the stripped hold path was found"
+
+check-clocks-fault: $(LAYOUT_CHECK_INPUTS) scripts/check_clocks.tcl tests/cases/def_cell_swap.py
+	mkdir -p $(CHECK_DIR)/faults
+	python3 tests/cases/def_cell_swap.py clock-leaf $(FINAL_DEF) $(CHECK_DIR)/faults/clock_leaf.def
+	! { $(call layout_check,scripts/check_clocks.tcl,func,$(CHECK_DIR)/faults/clock_leaf.def,$(CHECK_DIR)/faults/clock_leaf.log); }
+	grep -q " all  *all .*FAIL$$" $(CHECK_DIR)/faults/clock_leaf.log \
+	    || { echo "check-clocks-fault: the slow leaf buffer was not found"; exit 1; }
+	@echo "check-clocks-fault: PASSED, the slow leaf buffer was found"
+
 clean:
 	rm -rf $(BUILD)
 
@@ -210,10 +255,12 @@ SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     := build/signoff
 SIGNOFF_CORES   ?= 8
 
-.PHONY: ci ci-model ci-function ci-early ci-layout signoff
+.PHONY: ci ci-model ci-function ci-early ci-layout signoff check-hold check-clocks sram-slack \
+        check-hold-fault check-clocks-fault
 
 # Each sign-off run gets its own folder, because a run empties its folder first.
-ci: ci-model ci-function gds check-floorplan ci-early ci-layout equiv scan-sim four-state
+ci: ci-model ci-function gds check-floorplan ci-early ci-layout equiv scan-sim four-state \
+    check-hold check-clocks sram-slack
 
 ci-model:
 	python3 model/check.py --quick
@@ -229,7 +276,7 @@ ci-layout: $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack \
 	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout
 
-signoff: gds views check-floorplan equiv scan-sim four-state
+signoff: gds views check-floorplan equiv scan-sim four-state check-hold check-clocks sram-slack
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # ----------------------------------------------------------------------------
