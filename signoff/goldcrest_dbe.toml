@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/goldcrest_dbe.limits.toml"
-design  = "design.json"
+design   = "design.json"
+patience = 3
 
 # A snapshot of a build can be judged with -D build=FOLDER
 [vars]
@@ -48,3 +49,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where the chain crosses from the clk_bb tree to the clk_mod tree"
+
+# ----------------------------------------------------------------------------
+# Power and decks
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
+
+[decks]
+extra_rules = false
