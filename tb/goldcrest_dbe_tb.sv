@@ -745,6 +745,7 @@ module goldcrest_dbe_tb;
   bit          late_restart = 0;
   bit          bb_reset_after_mod = 0;
   int          flush_edge = 0;
+  int          resume_edge = 0;
   int          bb_negedges = 0;
 
   // Read in flight
@@ -873,6 +874,12 @@ module goldcrest_dbe_tb;
         if (dbe_pkg::SAMPLE_LATENCY + 2 * (start + 3) + 8 < flush_edge)
           fail($sformatf("group of time %0d, written before the flush at edge %0d, was sent",
                          start, flush_edge));
+
+        // Nor may a group that starts before the flush could end. Two edges of slack cover
+        // the estimate of when its first sample was produced.
+        if (stream_restart == RESTART_BB && dbe_pkg::SAMPLE_LATENCY + 2 * start + 2 < resume_edge)
+          fail($sformatf("group of time %0d, produced before the flush could end at edge %0d, sent",
+                         start, resume_edge));
       end
       default: begin
         bit evidence;
@@ -960,6 +967,7 @@ module goldcrest_dbe_tb;
   int          mod_reset_bb_negedges = 0;
   int          bb_since_release = 0;
   int          bb_since_mod_release = 0;
+  int          words_taken = 0;
   event        bb_tick;
 
   function automatic void inbound_flush();
@@ -1057,6 +1065,7 @@ module goldcrest_dbe_tb;
                $realtime, bb_out_valid, bb_out_data, bb_out_first, bb_out_resp, bb_out_ready,
                bb_in_valid, bb_in_data, bb_in_ready, rst_mod_n, rst_bb_n);
     if (transfer) begin
+      words_taken++;
       if (bb_out_resp) take_response(bb_out_data, bb_out_first);
       else take_data_word(bb_out_data, bb_out_first);
     end
@@ -1268,17 +1277,68 @@ module goldcrest_dbe_tb;
   // Resets
   // --------------------------------------------------------------------------
 
-  task automatic assert_mod_reset();
-    @(posedge clk_mod);
-    #(0.5);
-    rst_mod_n = 1'b0;
+  // Link expectations at the assertion of rst_mod_n
+  function automatic void mark_mod_reset();
     bb_reset_after_mod = 1'b0;
+    resume_edge = 0;
     old_epoch_until = bb_negedges + 4;
     old_epoch_word = bb_out_valid === 1'b1;
     late_restart = bb_out_valid === 1'b1 && ready_policy == READY_NEVER;
     stale_response_allowed = bb_out_valid === 1'b1 && bb_out_resp === 1'b1;
     if (read_waiting && !(bb_out_valid === 1'b1 && bb_out_resp === 1'b1)) read_waiting = 1'b0;
     request_open_read = 1'b0;
+  endfunction
+
+  // New epoch for a reset that no clk_mod edge sees
+  function automatic void enter_unclocked_mod_reset();
+    if (!mod_in_reset) begin
+      mod_in_reset = 1'b1;
+      begin_mod_epoch();
+    end
+    edge_count = 0;
+  endfunction
+
+  task automatic assert_mod_reset();
+    @(posedge clk_mod);
+    #(0.5);
+    rst_mod_n = 1'b0;
+    mark_mod_reset();
+  endtask
+
+  // Pulse of rst_mod_n that starts offset ns after a rising edge of clk_mod
+  task automatic pulse_mod_reset(real offset, real width);
+    @(posedge clk_mod);
+    #(offset);
+    rst_mod_n = 1'b0;
+    mark_mod_reset();
+    enter_unclocked_mod_reset();
+    #(width);
+    rst_mod_n = 1'b1;
+  endtask
+
+  // rst_mod_n pulsed while clk_mod is stopped low. Only the asynchronous reset clears the
+  // datapath then, because no edge shifts zeros through its delay registers.
+  // The flush needs the clk_mod side, so the link must stay idle until clk_mod runs again.
+  task automatic unclocked_mod_reset();
+    int words_before;
+    @(negedge clk_mod);
+    mod_clock_run = 1'b0;
+    #(2.0 * mod_period);
+    rst_mod_n = 1'b0;
+    mark_mod_reset();
+    enter_unclocked_mod_reset();
+    wait_bb(4);
+    words_before = words_taken;
+    rst_mod_n = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      wait_bb(1);
+      if (bb_in_ready !== 1'b0)
+        fail($sformatf("bb_in_ready %b with clk_mod stopped after a reset", bb_in_ready));
+    end
+    if (words_taken != words_before)
+      fail($sformatf("%0d bb_out words sent with clk_mod stopped after a reset",
+                     words_taken - words_before));
+    mod_clock_run = 1'b1;
   endtask
 
   task automatic release_mod_reset();
@@ -1299,10 +1359,19 @@ module goldcrest_dbe_tb;
     request_closing = 1'b0;
   endtask
 
+  // The clk_bb side leaves reset at the second clk_bb edge, can acknowledge the flush at the
+  // third, and the clk_mod side sees that through two flops. Samples produced earlier are lost.
   task automatic release_bb_reset();
     @(negedge clk_bb);
     #(0.5);
     rst_bb_n = 1'b1;
+    resume_edge = FOREVER;
+    fork
+      begin
+        repeat (3) @(posedge clk_bb);
+        if (rst_bb_n && resume_edge == FOREVER) resume_edge = edge_count + 2;
+      end
+    join_none
   endtask
 
   task automatic start_up();
@@ -1595,6 +1664,8 @@ module goldcrest_dbe_tb;
 
   task automatic run_reset_mod();
     int          gaps [5] = '{0, 1, 2, 4, 7};
+    real         pulse_offsets [4] = '{0.5, 1.0, 2.5, 0.5};
+    real         pulse_widths [4] = '{1.5, 4.0, 2.0, 5.0};
     logic [31:0] data;
     int          status;
     int          issued;
@@ -1683,6 +1754,18 @@ module goldcrest_dbe_tb;
       expect_read(REG_SCRATCH, 32'h0);
       wait_mod(100);
     end
+
+    // Pulses shorter than a clk_mod cycle, one across a falling edge
+    foreach (pulse_offsets[i]) begin
+      pulse_mod_reset(pulse_offsets[i], pulse_widths[i]);
+      expect_read(REG_SCRATCH, 32'h0);
+      wait_mod(150);
+    end
+
+    // clk_mod stopped through the reset, after the delay registers held traffic
+    unclocked_mod_reset();
+    expect_read(REG_ID, {16'h4744, 8'(N), 8'h01});
+    wait_mod(150);
     if (groups_seen < 100) fail($sformatf("only %0d groups seen", groups_seen));
   endtask
 
