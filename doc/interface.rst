@@ -83,7 +83,8 @@ section 3.
 The port budgets are given in the table below. The modulator interface is timed
 against the ``clk_mod`` edge at the ``clk_mod`` pin, because the modulators
 launch and capture on the divider's edge. The baseband link is timed against the
-mean arrival of ``clk_bb`` at the block's registers. An input is valid from its
+mean arrival of ``clk_bb`` at the block's registers, and every port in shift
+mode against the mean arrival of ``clk_scan``, which drives both trees there. An input is valid from its
 maximum delay after the edge until its hold time after the next edge. An output
 must be valid its output delay before the next edge and must not change until
 its hold time after that edge.
@@ -94,7 +95,7 @@ Ports                          Mode   Input delay  Input hold  Output delay  Out
 ``mod_code1``, ``mod_code2``   func   2.4 ns       0.5 ns
 ``mod_dither``, ``mod_level``  func                            2.4 ns        0.4 ns
 ``bb_*``                       func   4.5 ns       0.0 ns      5.0 ns        0.0 ns
-``scan_*``                     shift  8.0 ns       0.0 ns      8.0 ns        0.0 ns
+Every port                     shift  8.0 ns       0.0 ns      8.0 ns        0.0 ns
 =============================  =====  ===========  ==========  ============  ===========
 
 3 Link protocol

@@ -484,28 +484,29 @@ and west sides and 18.90 um on the north and south sides to the core. The core
 width is rounded up to the 0.48 um site and the height to the 3.78 um row, and
 it must hold the longer macro row (section 8.2) with a 40 um halo at its west
 end. The flops are counted at the size of their scan versions. The derivation
-is given below for the plan's estimate at four channels and for the trial
-synthesis at N = 5, which the synthesis at RTL freeze will replace.
+is given below for the plan's estimate at four channels and for the synthesis
+at N = 5 that the layout is built from (run 006 in the run records).
 
 .. code-block:: text
 
-                           Estimate, N = 4   Trial, N = 5
-   cell area               1.900 mm2         1.870 mm2
+                           Estimate, N = 4   Synthesis, N = 5
+   cell area               1.900 mm2         1.881 mm2
    macro area              0.795 mm2         0.946 mm2
-   core area at 62%        4.347 mm2         4.542 mm2
+   core area at 62%        4.347 mm2         4.560 mm2
    die width W from        (W - 40.32) * (W / 1.5 - 37.80) = core area
-   core width              2,562.24 um       2,618.40 um
+   core width              2,562.24 um       2,623.68 um
    macro row + halo        2,391.79 um       2,391.79 um
-   core height             1,701.00 um       1,735.02 um
-   rows of 3.78 um         450               459
-   die                     2,602.56 x        2,658.72 x
-                           1,738.80 um       1,772.82 um
-   die area                4.53 mm2          4.71 mm2
+   core height             1,701.00 um       1,738.80 um
+   rows of 3.78 um         450               460
+   die                     2,602.56 x        2,664.00 x
+                           1,738.80 um       1,776.60 um
+   die area                4.53 mm2          4.73 mm2
    utilization             62.0%             62.0%
 
-The macro row fits with 226 um to spare, so the utilization sets the width. The
-die stays well under the 7 mm2 limit. After placement the trial holds 119,430
-cells at 64.2% utilization. The outline is frozen with the RTL.
+The macro row fits with 232 um to spare, so the utilization sets the width. The
+die stays well under the 7 mm2 limit. After placement the layout holds about
+119,000 cells at 62.9% utilization, and the clock trees, hold buffers and repair
+bring the routed layout to 64.9%.
 
 8.2 Placement of units and macros
 ---------------------------------
@@ -537,7 +538,7 @@ Group       Macros                                           Orientation  Size (
 North row   Capture ch0, capture ch1, FIFO low half          R0           2,351.79 long
 South row   Capture ch4, capture ch3, FIFO high half         MX           2,351.79 long
 Middle      Capture ch2                                      R0           784.48 x 118.78
-Delay       Column of delay lines ch0 to ch4, ch0 on top     MX and R0    419.95 x 844.85
+Delay       Column of delay lines ch0 to ch4, ch0 on top     R0 and MX    419.95 x 1,224.85
 ==========  ===============================================  ===========  ==================
 
 Each row is 2 x 784.48 + 702.83 um of macros with two 40 um gaps, listed from
@@ -545,10 +546,12 @@ west to east. It ends flush with the east edge of the core, so the FIFO halves
 sit beside the ``clk_bb`` entry. The pins lie on a macro's lower edge in R0, so
 the north row in R0 and the south row in MX both face the core. The capture
 SRAM of the middle channel stands at mid-height with its halo just east of the
-250 um west column, facing south. The delay lines form one column of five with
-40 um gaps, centred in height, whose halo ends at the 250 um east column. Its
-upper two face north and the rest face south, so that no gap between them
-carries the pins of two macros. Every macro has a 40 um halo, and soft placement
+250 um west column, facing south. All pins of a delay-line SRAM lie on one long edge, so the delay lines form
+one column of face-to-face pairs, centred in height west of the FIFO's east
+end. Channels 0, 2 and 4 are in R0 with their pins facing south, channels 1 and
+3 in MX with their pins facing north. A pair faces 230 um apart (150 um of rows
+between the halos), backs are 40 um apart, and channel 4 faces open core, so
+every pin edge has room for its read-data flops. Every macro has a 40 um halo, and soft placement
 blockages cover the gaps between macros.
 
 8.3 Pins

@@ -1,0 +1,24 @@
+==================
+Goldcrest-DBE runs
+==================
+
+Each run that decided something has a record beside this table. Timing is the
+slow corner's setup WNS and TNS on ``clk_mod`` and the worst hold over both
+modes and all corners that the run timed. The area is the standard-cell area.
+The runs are listed in the table below.
+
+=====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
+Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-  DRC        Cells       Area
+                                                                           flow                          (um2)
+=====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
+001    78d3729    4 and 5    synthesis   +0.15      0                                        87,892 /    1,334,156 /
+                                                                                             109,134     1,653,362
+002    78d3729    4          placement   -1.961     -11.389     +0.693                       101,017     1,611,813
+003    1b57e7b    5          placement   +0.322     0           -0.58                        119,430     1,949,257
+004    1b57e7b    5          clock tree  +0.40
+005    1b57e7b    5          routed      +0.338     0           -0.023     3      0          125,565     2,032,416
+006    9232fdf    5          GDS         +0.461     0           +0.057     3      0          122,996     2,022,610
+=====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
+
+The hold of runs 002 and 003 is with ideal clocks. Overflow counts gcell edges
+one track over the adjusted capacity, each with free tracks left.
