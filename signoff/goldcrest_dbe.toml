@@ -70,3 +70,38 @@ to_ns    = "steady_end_ns"
 
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.read_gray", "u_fifo.write_gray", "u_link_bb.flush_ack", "u_link_bb.request", "u_link_bb.response_ack", "u_link_mod.flush_request", "u_link_mod.request_ack", "u_link_mod.response_request"]
+reason = "FIFO pointers cross in Gray code, and the request, response and flush handshakes cross as four-phase levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_bb_n", "rst_mod_n"]
+reason = "both resets are asynchronous pins, released through a two-stage reset synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_bb.request_write", "u_link_bb.request_tag", "u_link_bb.request_data", "u_link_bb.request_address"]
+to     = ["u_link_mod.access_write", "u_link_mod.access_tag", "u_link_mod.access_data", "u_link_mod.access_address"]
+reason = "the request payload is held stable while its request is raised and is copied only after the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_mod.response_payload"]
+to     = ["u_link_bb.slot_data"]
+reason = "the response payload is held stable while its request is raised and is copied only after the synchronized response request arrives"
+
+# ----------------------------------------------------------------------------
+# Pin timing of the modulator interface
+# ----------------------------------------------------------------------------
+
+[[timing.offset]]
+name   = ["g_channel*.u_channel.u_capture.capture_word*", "g_channel*.u_channel.u_prbs.dither*", "g_channel*.u_channel.u_level.level*"]
+reason = "the modulator interface registers form the early group of the clk_mod tree, about 0.4 ns ahead of the main group at the slow corner, because input hold against the clock at the pin and the 2.4 ns output budget both gain from an earlier clock"
