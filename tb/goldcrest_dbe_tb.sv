@@ -172,6 +172,7 @@ module goldcrest_dbe_tb;
   int          edge_count = 0;
   bit          mod_in_reset = 0;
   int          mod_reset_negedges = 0;
+  bit          mod_reset_clocked = 0;
   int          current_cycle = 0;
   int          mod_negedges = 0;
   event        mod_tick;
@@ -704,7 +705,8 @@ module goldcrest_dbe_tb;
         mod_in_reset = 1'b1;
         begin_mod_epoch();
       end
-      if (mod_reset_negedges >= 2) begin
+      // An assertion between running edges clears the outputs before the next rising edge
+      if (mod_reset_negedges >= 2 || mod_reset_clocked) begin
         if (mod_dither !== '0) fail($sformatf("mod_dither is %h in reset", mod_dither));
         if (mod_level !== '0) fail($sformatf("mod_level is %h in reset", mod_level));
       end
@@ -714,6 +716,7 @@ module goldcrest_dbe_tb;
       current_cycle = -3;
     end else begin
       mod_reset_negedges = 0;
+      mod_reset_clocked = 1'b0;
       mod_in_reset = 1'b0;
       mod_cycle_step(edge_count);
     end
@@ -964,6 +967,7 @@ module goldcrest_dbe_tb;
   logic        held_resp = '0;
   bit          held = 0;
   int          bb_reset_negedges = 0;
+  bit          bb_reset_clocked = 0;
   int          mod_reset_bb_negedges = 0;
   int          bb_since_release = 0;
   int          bb_since_mod_release = 0;
@@ -1003,7 +1007,8 @@ module goldcrest_dbe_tb;
       bb_reset_negedges++;
       bb_since_release = 0;
       held = 1'b0;
-      if (bb_reset_negedges >= 2) begin
+      // rst_bb_n clears both at once, before the next rising edge
+      if (bb_reset_negedges >= 2 || bb_reset_clocked) begin
         if (bb_out_valid !== 1'b0) fail("bb_out_valid high while rst_bb_n is asserted");
         if (bb_in_ready !== 1'b0) fail("bb_in_ready high while rst_bb_n is asserted");
       end
@@ -1014,6 +1019,7 @@ module goldcrest_dbe_tb;
       group_words = 0;
     end else begin
       bb_reset_negedges = 0;
+      bb_reset_clocked = 1'b0;
       bb_since_release++;
       if (bb_since_release <= 2 && bb_in_ready !== 1'b0)
         fail("bb_in_ready high in the first clk_bb cycles after rst_bb_n rose");
@@ -1302,6 +1308,7 @@ module goldcrest_dbe_tb;
     @(posedge clk_mod);
     #(0.5);
     rst_mod_n = 1'b0;
+    mod_reset_clocked = 1'b1;
     mark_mod_reset();
   endtask
 
@@ -1351,6 +1358,7 @@ module goldcrest_dbe_tb;
     @(posedge clk_bb);
     #(0.5);
     rst_bb_n = 1'b0;
+    bb_reset_clocked = 1'b1;
     flush_edge = edge_count;
     bb_reset_after_mod = 1'b1;
     inbound_flush();
@@ -1919,6 +1927,20 @@ module goldcrest_dbe_tb;
     expect_read(channel_register(2, OFFSET_DELAY), 32'd0);
     if (N - 1 != 3) expect_read(channel_register(3, OFFSET_DELAY), 32'd5);
     expect_read(channel_register(N - 1, OFFSET_DELAY), 32'd100);
+    for (int c = 0; c < N; c++)
+      if (delay_pending[c]) fail($sformatf("delay change of channel %0d never resolved", c));
+
+    // Delays above 64 on every channel
+    write_delay(0, 130);
+    write_delay(2, 65);
+    write_delay(3, 64);
+    write_delay(1, 66);
+    write_delay(N - 1, 191);
+    wait_mod(400);
+    write_delay(0, 200);
+    wait_mod(900);
+    expect_read(channel_register(0, OFFSET_DELAY), 32'd200);
+    expect_read(channel_register(N - 1, OFFSET_DELAY), 32'd191);
     for (int c = 0; c < N; c++)
       if (delay_pending[c]) fail($sformatf("delay change of channel %0d never resolved", c));
   endtask
