@@ -49,7 +49,7 @@ proc add_mode {mode sdc} {
 
 # Reads every mode's constraints again once the tree stands, so that port
 # delays against the mean clock arrival find their reference pin, and puts
-# the hold margin on the SRAM clock pins and the interface registers.
+# the hold margins on the early group and on what it drives.
 proc reload_constraints {} {
     set ::clock_tree_built 1
     set first ""
@@ -57,11 +57,27 @@ proc reload_constraints {} {
         if {[llength [get_modes $mode]]} {
             read_sdc -mode $mode $sdc
             set_mode $mode
+            set_clock_uncertainty -hold $::capture_uncertainty [early_capture_pins]
             set_clock_uncertainty -hold $::early_uncertainty [concat [sram_clock_pins] [interface_clock_pins]]
             if {$first eq ""} { set first $mode }
         }
     }
     set_mode $first
+}
+
+# Clock pins of the registers that the interface registers drive. The early
+# clock of the launch takes hold away from these paths, and sign-off's fast
+# corner reads them about 0.07 ns worse than the flow.
+proc early_capture_pins {} {
+    set interface [interface_clock_pins]
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects $interface]] {
+        if {[get_property $pin direction] eq "output"} {
+            lappend outputs $pin
+        }
+    }
+    set captures [lsearch -all -inline -not -exact [get_fanout -from $outputs -endpoints_only -only_cells] ""]
+    clock_pins_of $captures
 }
 
 # Register clock pins of a list of cells.

@@ -90,11 +90,16 @@ $root setPlacementStatus PLACED
 incr buffers
 puts "scan enable tree: $sink_count sinks, $buffers buffers in [expr {$level + 1}] levels"
 
-# Later repair would buffer the tree again, since scan_en is constant in
-# both modes and its edges are not timed.
+# Later repair would buffer the tree again and size its buffers down, since
+# scan_en is constant in both modes and its edges are not timed.
 foreach net [$block getNets] {
     if {[string match scan_enable_* [$net getName]]} {
         $net setDoNotTouch 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_enable_*_buffer [$inst getName]]} {
+        $inst setDoNotTouch 1
     }
 }
 $enable_net setDoNotTouch 1

@@ -75,6 +75,10 @@ set hold_margin        0.08
 # slow corner, where sign-off's wires read slower than the flow's.
 set early_uncertainty  0.15
 
+# Hold uncertainty at the registers that the interface registers drive, the
+# constraints' 0.05 ns and a margin of 0.05 ns.
+set capture_uncertainty 0.10
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
