@@ -15,6 +15,7 @@ BUILD           := build/$(DESIGN)
 # Kit
 # ----------------------------------------------------------------------------
 
+PDK_ROOT        ?= /opt/pdk
 PLATFORM_DIR    := /opt/orfs/flow/platforms/ihp-sg13g2
 SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -36,7 +37,7 @@ LAYER_MAP       := $(PLATFORM_DIR)/sg13g2.map
 # instantiates.
 DONT_USE        := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-export PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE NUM_CHANNELS
+export PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE NUM_CHANNELS
 export FLOW_DIR  := flow
 export SDC_FUNC  := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
