@@ -129,6 +129,9 @@ $(GLOBAL_DB): $(GRID_DB) flow/place_global.tcl $(FLOW_SETTINGS)
 $(STITCHED_DB): $(GLOBAL_DB) flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	IN_DB=$< OUT_DB=$@ REPORT_DIR=$(@D) $(call layout,flow/scan_stitch.tcl,$(@D)/scan_stitch.log)
 
+# The chain report is written beside the stitched database.
+$(BUILD)/place/scan_chains.rpt: $(STITCHED_DB) ;
+
 $(PLACED_DB) $(PLACED_DEF) &: $(STITCHED_DB) flow/place_detail.tcl flow/reports.tcl $(SDC_FUNC) $(FLOW_SETTINGS)
 	IN_DB=$< OUT_DB=$(PLACED_DB) OUT_DEF=$(PLACED_DEF) REPORT_DIR=$(@D) \
 	    $(call layout,flow/place_detail.tcl,$(@D)/place_detail.log)
