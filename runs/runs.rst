@@ -18,7 +18,9 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 004    1b57e7b    5          clock tree  +0.40
 005    1b57e7b    5          routed      +0.338     0           -0.023     3      0          125,565     2,032,416
 006    9232fdf    5          GDS         +0.461     0           +0.057     3      0          122,996     2,022,610
+008    b63e0d3    5          sign-off    +0.293     0           +0.027     2      0          122,429     2,017,889
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
-The hold of runs 002 and 003 is with ideal clocks. Overflow counts gcell edges
+The hold of runs 002 and 003 is with ideal clocks. The figures of run 008 are
+the sign-off's, at its RC corners. Run 007 is the record of the mutant draws. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
