@@ -24,3 +24,11 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 The hold of runs 002 and 003 is with ideal clocks. The figures of run 008 are
 the sign-off's, at its RC corners. Run 007 is the record of the mutant draws. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit ``1b57e7b`` once the full sign-off of run 008 had
+passed coverage (90% of lines and branches). Runs from 006 on are built from
+it. At the freeze the synthesized netlist holds 108,332 cells at five channels,
+and the outline is 2,664.00 by 1,776.60 um.
