@@ -49,7 +49,7 @@ package dbe_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Arithmetic helpers
+  // Arithmetic functions
   // --------------------------------------------------------------------------
 
   function automatic int comb_integrator_tap(int index);

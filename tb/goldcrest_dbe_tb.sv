@@ -225,7 +225,7 @@ module goldcrest_dbe_tb;
   int          dither_words_checked = 0;
 
   // --------------------------------------------------------------------------
-  // Reference helpers
+  // Reference tasks
   // --------------------------------------------------------------------------
 
   function automatic int open_unsure(int channel, int first);
@@ -1232,7 +1232,7 @@ module goldcrest_dbe_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Register helpers that keep the reference in step
+  // Register tasks that keep the reference in step
   // --------------------------------------------------------------------------
 
   task automatic write_weight(int channel, int phase, int value);
@@ -1467,7 +1467,7 @@ module goldcrest_dbe_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Capture helpers
+  // Capture tasks
   // --------------------------------------------------------------------------
 
   // Reads words of a capture and finds the input cycle of word 0 near the arming write
@@ -1518,8 +1518,8 @@ module goldcrest_dbe_tb;
              channel, start, earliest, latest);
   endtask
 
-  task automatic arm_capture(int channel, output int issued, output int applied);
-    issued = current_cycle;
+  task automatic arm_capture(int channel, output int armed_cycle, output int applied);
+    armed_cycle = current_cycle;
     link_write(channel_register(channel, OFFSET_CAPTURE), 32'h1);
     applied = current_cycle;
   endtask
@@ -1586,13 +1586,13 @@ module goldcrest_dbe_tb;
     int          gaps [5] = '{0, 1, 2, 4, 7};
     logic [31:0] data;
     int          status;
-    int          issued;
+    int          armed_cycle;
     int          applied;
     bit          ok;
 
     wait_mod(200);
     link_write(REG_SCRATCH, 32'h1234_5678);
-    arm_capture(0, issued, applied);
+    arm_capture(0, armed_cycle, applied);
     wait_mod(400);
 
     // No request in flight; the last one was the arming write
@@ -1605,7 +1605,7 @@ module goldcrest_dbe_tb;
     if (data != 32'h2)
       fail($sformatf("CAPTURE of channel 0 reads %h after rst_bb_n, the arm ran again", data));
     expect_read(REG_CAPTURE_STATUS, 32'h0000_0100);
-    check_capture(0, issued - 2, applied + 2, 8);
+    check_capture(0, armed_cycle - 2, applied + 2, 8);
     expect_read(REG_SCRATCH, 32'h1234_5678);
 
     // Read in flight
@@ -1676,13 +1676,13 @@ module goldcrest_dbe_tb;
     real         pulse_widths [4] = '{1.5, 4.0, 2.0, 5.0};
     logic [31:0] data;
     int          status;
-    int          issued;
+    int          armed_cycle;
     int          applied;
     bit          ok;
 
     wait_mod(200);
     link_write(REG_SCRATCH, 32'h55aa_1234);
-    arm_capture(1, issued, applied);
+    arm_capture(1, armed_cycle, applied);
     wait_mod(400);
 
     // No request in flight; the arm must not run again after the reset
@@ -1730,7 +1730,7 @@ module goldcrest_dbe_tb;
     wait_mod(400);
 
     // Reset under full traffic cuts a capture short
-    arm_capture(2, issued, applied);
+    arm_capture(2, armed_cycle, applied);
     wait_mod(60);
     assert_mod_reset();
     wait_mod(5);
@@ -1948,7 +1948,7 @@ module goldcrest_dbe_tb;
   task automatic run_capture();
     int          first_cycle [N];
     int          last_cycle [N];
-    int          issued;
+    int          armed_cycle;
     int          applied;
     int          second_issued;
     int          second_applied;
@@ -2002,33 +2002,33 @@ module goldcrest_dbe_tb;
     expect_read(REG_SCRATCH, 32'h8421_0f5a);
 
     // Capture, with reads while it runs
-    arm_capture(0, issued, applied);
+    arm_capture(0, armed_cycle, applied);
     expect_read(capture_address(0, 3, 1), 32'h0, STATUS_BUSY);
     expect_read(channel_register(0, OFFSET_CAPTURE), 32'h1);
     expect_read(REG_CAPTURE_STATUS, 32'h0000_0001);
     wait_capture_done(0);
     expect_read(REG_CAPTURE_STATUS, 32'h0000_0100);
-    check_capture(0, issued - 2, applied + 2, 256);
+    check_capture(0, armed_cycle - 2, applied + 2, 256);
 
     // Arming while busy is ignored, arming while done starts again
-    arm_capture(2, issued, applied);
+    arm_capture(2, armed_cycle, applied);
     arm_capture(2, second_issued, second_applied);
     wait_capture_done(2);
-    check_capture(2, issued - 2, applied + 2, 16);
-    arm_capture(2, issued, applied);
+    check_capture(2, armed_cycle - 2, applied + 2, 16);
+    arm_capture(2, armed_cycle, applied);
     expect_read(channel_register(2, OFFSET_CAPTURE), 32'h1);
     wait_capture_done(2);
-    check_capture(2, issued - 2, applied + 2, 16);
+    check_capture(2, armed_cycle - 2, applied + 2, 16);
 
     // A disabled channel still captures
     begin
       int index;
       index = open_unsure(3, current_cycle - 4);
       link_write(REG_CHANNEL_ENABLE, 32'(2 ** N - 1 - 8));
-      arm_capture(3, issued, applied);
+      arm_capture(3, armed_cycle, applied);
       wait_capture_done(3);
       expect_read(REG_CAPTURE_STATUS, 32'h0000_0d00);
-      check_capture(3, issued - 2, applied + 2, 16);
+      check_capture(3, armed_cycle - 2, applied + 2, 16);
       link_write(REG_CHANNEL_ENABLE, 32'(2 ** N - 1));
       close_unsure(3, index, current_cycle + 40);
     end
