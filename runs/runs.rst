@@ -21,7 +21,10 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 008    b63e0d3    5          sign-off    +0.293     0           +0.027     2      0          122,429     2,017,889
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
-The hold of runs 002 and 003 is with ideal clocks. The figures of run 008 are
+``signoff.csv`` beside this table is written by the sign-off command's
+``--record`` option from runs on the layout of run 008, and the full sign-off
+compares its main figures with it. The hold of runs 002 and 003 is with ideal
+clocks. The figures of run 008 are
 the sign-off's, at its RC corners. Run 007 is the record of the mutant draws. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
 
