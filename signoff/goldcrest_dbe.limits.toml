@@ -75,3 +75,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_channel_msps"      # FIGURE channel_msps, per channel, from the workload run
 min    = 74.99
+
+# Outline at RTL freeze: 62% utilization at 1.5:1 gives a die of
+# 2,664.00 x 1,776.60 um at five channels
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4733000
