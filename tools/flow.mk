@@ -10,3 +10,8 @@ synthesize = THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl > $(1)/synth.log 2
 # One layout stage: script $(1), log $(2).
 layout = THREADS=$(LAYOUT_THREADS) laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null \
     || { tail -20 $(2); exit 1; }
+
+# Options of the layout tool's own that the clock tree stage passes on. With
+# -latency_as_skew the tree builder turns the set_clock_latency of the early
+# group into skew and then removes the latency.
+export CTS_TOOL_OPTIONS := -latency_as_skew
