@@ -13,4 +13,5 @@ goldcrest_dbe,period_ns,6.666
 goldcrest_dbe,power_mw,219.291
 goldcrest_dbe,setup_slack_ns,0.293474
 goldcrest_dbe,synth_cells,108320
+goldcrest_dbe,timed_endpoints,76669
 goldcrest_dbe,wire_length_um,5.54996e+06
