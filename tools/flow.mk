@@ -15,3 +15,7 @@ layout = THREADS=$(LAYOUT_THREADS) laypnr -exit -no_splash -threads $(LAYOUT_THR
 # -latency_as_skew the tree builder turns the set_clock_latency of the early
 # group into skew and then removes the latency.
 export CTS_TOOL_OPTIONS := -latency_as_skew
+
+# With -skip_cell_moves the ECO's repairs leave every placed cell where it
+# stands, so that only new and resized cells need legal places and wires.
+export ECO_REPAIR_OPTIONS := -skip_cell_moves
