@@ -58,8 +58,11 @@ set_max_transition 1.5 [current_design]
 # Modulator interface (clk_mod, against the clock at the pin)
 # ----------------------------------------------------------------------------
 
+# The codes are held 0.5 ns after the edge at the pin, while the timer adds
+# the driving cell's delay to the input delay, up to 0.09 ns at the slow
+# corner. The minimum input delay is therefore 0.1 ns less.
 set_input_delay  -clock clk_mod -max  2.4 $modulator_inputs
-set_input_delay  -clock clk_mod -min  0.5 $modulator_inputs
+set_input_delay  -clock clk_mod -min  0.4 $modulator_inputs
 set_output_delay -clock clk_mod -max  2.4 $modulator_outputs
 set_output_delay -clock clk_mod -min -0.4 $modulator_outputs
 
