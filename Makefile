@@ -58,18 +58,49 @@ PLACED_DEF      := $(BUILD)/place/placed.def
 CTS_DB          := $(BUILD)/cts/cts.odb
 GROUTE_DB       := $(BUILD)/route/global_route.odb
 ROUTED_DB       := $(BUILD)/route/routed.odb
+ROUTED_DEF      := $(BUILD)/route/routed.def
+ROUTED_SPEF     := $(BUILD)/route/routed.spef
+ECO_DB          := $(BUILD)/eco/eco.odb
+ECO_DEF         := $(BUILD)/eco/eco.def
+ECO_SPEF        := $(BUILD)/eco/eco.spef
 FINAL_DB        := $(BUILD)/final/$(DESIGN).odb
 FINAL_DEF       := $(BUILD)/final/$(DESIGN).def
 FINAL_NETLIST   := $(BUILD)/final/$(DESIGN).v
 FINAL_SDC       := $(BUILD)/final/$(DESIGN).sdc
 FINAL_SPEF      := $(BUILD)/final/$(DESIGN).spef
+FINAL_CORNER_SPEFS := $(foreach corner,slow typical fast,$(BUILD)/final/$(DESIGN)_$(corner).spef)
 FINAL_GDS       := $(BUILD)/final/$(DESIGN).gds
 PICTURE         := $(BUILD)/final/$(DESIGN).png
-VIEW_LEF        := $(BUILD)/views/$(DESIGN).lef
-VIEW_LIBS       := $(foreach corner,slow typical fast,$(BUILD)/views/$(DESIGN)_$(corner).lib)
+FINAL_SDC_SHIFT := $(BUILD)/final/$(DESIGN)_shift.sdc
+VIEW_DIR        := $(BUILD)/views
+VIEW_WORK       := $(BUILD)/views_work
+VIEW_LEF        := $(VIEW_DIR)/$(DESIGN).lef
+VIEW_LIBS       := $(foreach corner,slow typical fast,$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_GDS        := $(VIEW_DIR)/$(DESIGN).gds
+VIEW_NETLIST    := $(VIEW_DIR)/$(DESIGN).v
+VIEW_SDCS       := $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
+VIEW_PINS       := $(VIEW_DIR)/$(DESIGN)_pins.rst
+
+# Parasitics of each corner's timing view, the final stage's copy of the
+# extraction with that corner's capacitance
+VIEW_SPEF_slow    ?= $(BUILD)/final/$(DESIGN)_slow.spef
+VIEW_SPEF_typical ?= $(BUILD)/final/$(DESIGN)_typical.spef
+VIEW_SPEF_fast    ?= $(BUILD)/final/$(DESIGN)_fast.spef
+VIEW_CORNER_SPEFS := $(sort $(VIEW_SPEF_slow) $(VIEW_SPEF_typical) $(VIEW_SPEF_fast))
+VIEW_SPEFS      := $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_CORNER_SPEFS)))
 FLOW_SETTINGS   := flow/settings.tcl flow/common.tcl
 
-.PHONY: all synth floorplan place cts route final gds picture views lef liberty netlist sdc spef \
+# Committed inputs count by their content. Each has a checksum file that is
+# rewritten only when the checksum changes, and the stages depend on these
+# files, so that a new date alone redoes nothing.
+STAMP_DIR       := $(BUILD)/stamps
+src              = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: all synth floorplan place cts route eco eco-rerun eco-reports final gds picture views lef liberty netlist sdc spef \
         check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
@@ -80,15 +111,16 @@ floorplan: $(GRID_DB)
 place:     $(PLACED_DEF)
 cts:       $(CTS_DB)
 route:     $(ROUTED_DB)
+eco:       $(ECO_DB)
 final:     $(FINAL_DEF)
 gds:       $(FINAL_GDS)
 picture:   $(PICTURE)
-views:     lef liberty netlist sdc spef
+views:     $(VIEW_GDS) $(VIEW_PINS) lef liberty netlist sdc spef
 lef:       $(VIEW_LEF)
 liberty:   $(VIEW_LIBS)
-netlist:   $(FINAL_NETLIST)
-sdc:       $(FINAL_SDC)
-spef:      $(FINAL_SPEF)
+netlist:   $(VIEW_NETLIST)
+sdc:       $(VIEW_SDCS)
+spef:      $(VIEW_SPEFS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -100,7 +132,7 @@ $(PARAMETERS): FORCE
 	@mkdir -p $(@D)
 	@echo "NUM_CHANNELS=$(NUM_CHANNELS)" | cmp -s - $@ || echo "NUM_CHANNELS=$(NUM_CHANNELS)" > $@
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PARAMETERS)
+$(NETLIST): $(call src,$(RTL_FILES)) $(call src,$(SDC_FUNC)) $(call src,tools/synth.tcl) $(PARAMETERS)
 	mkdir -p $(@D)
 	RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) OUT_DIR=$(@D) $(call synthesize,$(@D))
 
@@ -108,31 +140,31 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PARAMETERS)
 # Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------
 
-$(FLOORPLAN_DB): $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl $(FLOW_SETTINGS)
+$(FLOORPLAN_DB): $(NETLIST) $(call src,$(SDC_FUNC)) $(call src,flow/floorplan.tcl) $(call src,$(FLOW_SETTINGS))
 	mkdir -p $(@D)
 	NETLIST=$(NETLIST) OUT_DB=$@ $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl $(FLOW_SETTINGS)
+$(SCAN_DB): $(FLOORPLAN_DB) $(call src,flow/scan_swap.tcl) $(call src,$(FLOW_SETTINGS))
 	IN_DB=$< OUT_DB=$@ $(call layout,flow/scan_swap.tcl,$(@D)/scan_swap.log)
 
-$(GRID_DB): $(SCAN_DB) flow/grid.tcl $(FLOW_SETTINGS)
+$(GRID_DB): $(SCAN_DB) $(call src,flow/grid.tcl) $(call src,$(FLOW_SETTINGS))
 	IN_DB=$< OUT_DB=$@ $(call layout,flow/grid.tcl,$(@D)/grid.log)
 
 # ----------------------------------------------------------------------------
 # Placement and scan chains
 # ----------------------------------------------------------------------------
 
-$(GLOBAL_DB): $(GRID_DB) flow/place_global.tcl $(FLOW_SETTINGS)
+$(GLOBAL_DB): $(GRID_DB) $(call src,flow/place_global.tcl) $(call src,$(FLOW_SETTINGS))
 	mkdir -p $(@D)
 	IN_DB=$< OUT_DB=$@ $(call layout,flow/place_global.tcl,$(@D)/place_global.log)
 
-$(STITCHED_DB): $(GLOBAL_DB) flow/scan_stitch.tcl $(FLOW_SETTINGS)
+$(STITCHED_DB): $(GLOBAL_DB) $(call src,flow/scan_stitch.tcl) $(call src,$(FLOW_SETTINGS))
 	IN_DB=$< OUT_DB=$@ REPORT_DIR=$(@D) $(call layout,flow/scan_stitch.tcl,$(@D)/scan_stitch.log)
 
 # The chain report is written beside the stitched database.
 $(BUILD)/place/scan_chains.rpt: $(STITCHED_DB) ;
 
-$(PLACED_DB) $(PLACED_DEF) &: $(STITCHED_DB) flow/place_detail.tcl flow/reports.tcl $(SDC_FUNC) $(FLOW_SETTINGS)
+$(PLACED_DB) $(PLACED_DEF) &: $(STITCHED_DB) $(call src,flow/place_detail.tcl) $(call src,flow/reports.tcl) $(call src,$(SDC_FUNC)) $(call src,$(FLOW_SETTINGS))
 	IN_DB=$< OUT_DB=$(PLACED_DB) OUT_DEF=$(PLACED_DEF) REPORT_DIR=$(@D) \
 	    $(call layout,flow/place_detail.tcl,$(@D)/place_detail.log)
 
@@ -141,10 +173,10 @@ $(PLACED_DB) $(PLACED_DEF) &: $(STITCHED_DB) flow/place_detail.tcl flow/reports.
 # ----------------------------------------------------------------------------
 
 # Clock arrivals of database $(1), parasitics $(2), mode $(3).
-report_clocks = IN_DB=$(1) PARASITICS=$(2) MODE=$(3) REPORT_DIR=$(dir $(1)) \
+report_clocks = IN_DB=$(1) PARASITICS=$(2) MODE=$(3) SPEF=$(FINAL_SPEF) REPORT_DIR=$(dir $(1)) \
     $(call layout,flow/report_clocks.tcl,$(dir $(1))report_clocks_$(3).log)
 
-$(CTS_DB): $(PLACED_DB) flow/cts.tcl flow/report_clocks.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS)
+$(CTS_DB): $(PLACED_DB) $(call src,flow/cts.tcl) $(call src,flow/report_clocks.tcl) $(call src,flow/reports.tcl) $(call src,$(SDC_FUNC)) $(call src,$(SDC_SHIFT)) $(call src,$(FLOW_SETTINGS))
 	mkdir -p $(@D)
 	IN_DB=$< OUT_DB=$@ REPORT_DIR=$(@D) $(call layout,flow/cts.tcl,$(@D)/cts.log)
 	$(call report_clocks,$@,placement,func)
@@ -154,36 +186,123 @@ $(CTS_DB): $(PLACED_DB) flow/cts.tcl flow/report_clocks.tcl flow/reports.tcl $(S
 # Routing
 # ----------------------------------------------------------------------------
 
-$(GROUTE_DB): $(CTS_DB) flow/global_route.tcl flow/report_clocks.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-        $(FLOW_SETTINGS)
+$(GROUTE_DB): $(CTS_DB) $(call src,flow/global_route.tcl) $(call src,flow/report_clocks.tcl) $(call src,flow/reports.tcl) $(call src,$(SDC_FUNC)) $(call src,$(SDC_SHIFT)) \
+        $(call src,$(FLOW_SETTINGS))
 	mkdir -p $(@D)
 	IN_DB=$< OUT_DB=$@ REPORT_DIR=$(@D) $(call layout,flow/global_route.tcl,$(@D)/global_route.log)
 	$(call report_clocks,$@,global_routing,func)
 
-$(ROUTED_DB): $(GROUTE_DB) flow/detail_route.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS)
-	IN_DB=$< OUT_DB=$@ REPORT_DIR=$(@D) $(call layout,flow/detail_route.tcl,$(@D)/detail_route.log)
+$(ROUTED_DB) $(ROUTED_DEF) &: $(GROUTE_DB) $(call src,flow/detail_route.tcl) $(call src,$(SDC_FUNC)) $(call src,$(SDC_SHIFT)) $(call src,$(FLOW_SETTINGS))
+	IN_DB=$< OUT_DB=$(ROUTED_DB) OUT_DEF=$(ROUTED_DEF) REPORT_DIR=$(@D) \
+	    $(call layout,flow/detail_route.tcl,$(@D)/detail_route.log)
+
+# ----------------------------------------------------------------------------
+# Extraction and ECO
+# ----------------------------------------------------------------------------
+
+# Extraction of DEF $(1) into SPEF $(2), with the log $(3). It runs in
+# OpenROAD with the sign-off's rules and the technology LEF's cut
+# resistances, so that the ECO and the reports see the sign-off's wires.
+extract = THREADS=$(LAYOUT_THREADS) IN_DEF=$(1) OUT_SPEF=$(2) openroad -exit -no_splash -no_init \
+    -threads $(LAYOUT_THREADS) flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+$(ROUTED_SPEF): $(ROUTED_DEF) $(call src,flow/extract.tcl)
+	$(call extract,$<,$@,$(@D)/extract_routed.log)
+
+$(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) $(call src,flow/eco.tcl) $(call src,flow/reports.tcl) $(call src,$(SDC_FUNC)) $(call src,$(SDC_SHIFT)) \
+        $(call src,$(FLOW_SETTINGS))
+	mkdir -p $(@D)
+	IN_DB=$(ROUTED_DB) IN_SPEF=$(ROUTED_SPEF) OUT_DB=$(ECO_DB) OUT_DEF=$(ECO_DEF) REPORT_DIR=$(@D) \
+	    $(call layout,flow/eco.tcl,$(@D)/eco.log)
+
+$(ECO_SPEF): $(ECO_DEF) $(call src,flow/extract.tcl)
+	$(call extract,$<,$@,$(@D)/extract.log)
+
+# Violations before and after the ECO, one session a mode, in
+# eco/before/timing_MODE.rpt and eco/after/timing_MODE.rpt
+ECO_REPORTS     := $(foreach when,before after,$(foreach mode,func shift,$(BUILD)/eco/$(when)/timing_$(mode).rpt))
+report_timing = mkdir -p $(dir $(4)); IN_DB=$(1) SPEF=$(2) MODE=$(3) NAME=timing REPORT_DIR=$(dir $(4)) \
+    $(call layout,flow/report_timing.tcl,$(dir $(4))timing_$(3).log)
+TIMING_INPUTS   := flow/report_timing.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS)
+
+$(BUILD)/eco/before/timing_%.rpt: $(ROUTED_DB) $(ROUTED_SPEF) $(call src,$(TIMING_INPUTS))
+	$(call report_timing,$(ROUTED_DB),$(ROUTED_SPEF),$*,$@)
+
+$(BUILD)/eco/after/timing_%.rpt: $(ECO_DB) $(ECO_SPEF) $(call src,$(TIMING_INPUTS))
+	$(call report_timing,$(ECO_DB),$(ECO_SPEF),$*,$@)
+
+eco-reports: $(ECO_REPORTS)
+	@for report in $(ECO_REPORTS); do echo "== $$report"; cat $$report; done
+
+# The ECO run again on its own result must find nothing to change.
+eco-rerun: $(ECO_DB) $(ECO_SPEF)
+	mkdir -p $(BUILD)/eco/rerun
+	for corner in "" _slow _typical _fast; do cp $(BUILD)/eco/eco$$corner.spef $(BUILD)/eco/rerun/eco$$corner.spef; done
+	IN_DB=$(ECO_DB) IN_SPEF=$(BUILD)/eco/rerun/eco.spef OUT_DB=$(BUILD)/eco/rerun/eco.odb \
+	    OUT_DEF=$(BUILD)/eco/rerun/eco.def REPORT_DIR=$(BUILD)/eco/rerun \
+	    $(call layout,flow/eco.tcl,$(BUILD)/eco/rerun/eco.log)
+	grep -q "^eco: 0 cells changed, 0 nets to route" $(BUILD)/eco/rerun/eco.log \
+	    || { grep "^eco:" $(BUILD)/eco/rerun/eco.log; echo "eco-rerun: the ECO changed a clean database"; exit 1; }
+	@echo "eco-rerun: PASSED, nothing to change on the ECO's own result"
 
 # ----------------------------------------------------------------------------
 # Final database, hand-off views and GDS
 # ----------------------------------------------------------------------------
 
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SDC) $(FINAL_SPEF) &: $(ROUTED_DB) flow/final.tcl \
-        flow/report_clocks.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SDC) $(FINAL_SPEF) $(FINAL_CORNER_SPEFS) &: $(ECO_DB) $(ECO_SPEF) $(call src,flow/final.tcl) \
+        $(call src,flow/report_clocks.tcl) $(call src,flow/reports.tcl) $(call src,$(SDC_FUNC)) $(call src,$(SDC_SHIFT)) $(call src,$(FLOW_SETTINGS))
 	mkdir -p $(@D)
-	IN_DB=$< OUT_DB=$(FINAL_DB) OUT_DEF=$(FINAL_DEF) OUT_NETLIST=$(FINAL_NETLIST) OUT_SDC=$(FINAL_SDC) \
+	for corner in "" _slow _typical _fast; do \
+	    cp $(BUILD)/eco/eco$$corner.spef $(BUILD)/final/$(DESIGN)$$corner.spef; \
+	done
+	IN_DB=$(ECO_DB) OUT_DB=$(FINAL_DB) OUT_DEF=$(FINAL_DEF) OUT_NETLIST=$(FINAL_NETLIST) OUT_SDC=$(FINAL_SDC) \
 	    OUT_SPEF=$(FINAL_SPEF) REPORT_DIR=$(@D) $(call layout,flow/final.tcl,$(@D)/final.log)
 	$(call report_clocks,$(FINAL_DB),extracted,func)
 	$(call report_clocks,$(FINAL_DB),extracted,shift)
 
+# The shift-mode SDC is written beside the functional one.
+$(FINAL_SDC_SHIFT): $(FINAL_SDC) ;
+
+$(VIEW_LEF): $(FINAL_DB) flow/views.tcl $(FLOW_SETTINGS)
+	mkdir -p $(@D) $(VIEW_WORK)
+	IN_DB=$< VIEW=lef OUT=$@ $(call layout,flow/views.tcl,$(VIEW_WORK)/lef.log)
+
+# A timing model counts a port's driving cell into its arcs, so the views
+# are written from a copy of the functional constraints without them.
+$(VIEW_WORK)/timing_model.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
 # Each corner's timing view comes from a session of its own, so that no
 # other corner's delays leak into it.
-$(VIEW_LEF): $(FINAL_DB) flow/views.tcl $(FLOW_SETTINGS)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_CORNER_SPEFS) $(VIEW_WORK)/timing_model.sdc flow/views.tcl $(FLOW_SETTINGS)
 	mkdir -p $(@D)
-	IN_DB=$< VIEW=lef OUT=$@ $(call layout,flow/views.tcl,$(@D)/lef.log)
+	IN_DB=$< VIEW=liberty CORNER=$* SPEF=$(VIEW_SPEF_$*) SDC_FUNC=$(VIEW_WORK)/timing_model.sdc OUT=$@ \
+	    $(call layout,flow/views.tcl,$(VIEW_WORK)/$*.log)
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(SDC_FUNC) $(FLOW_SETTINGS)
+$(VIEW_GDS): $(FINAL_GDS)
 	mkdir -p $(@D)
-	IN_DB=$< VIEW=liberty CORNER=$* SPEF=$(FINAL_SPEF) OUT=$@ $(call layout,flow/views.tcl,$(@D)/$*.log)
+	cp $< $@
+
+$(VIEW_NETLIST): $(FINAL_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/%.spef: $(BUILD)/final/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN)_func.sdc: $(FINAL_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(FINAL_SDC_SHIFT)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_PINS): $(FINAL_DEF) scripts/pin_table.py
+	mkdir -p $(@D)
+	python3 scripts/pin_table.py $< --channels $(NUM_CHANNELS) --split mod_code1 mod_code2 mod_dither mod_level --out $@
 
 $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	klayout -b -zz -r scripts/merge_gds.py -rd def_file=$(FINAL_DEF) -rd output=$@ -rd layer_map=$(LAYER_MAP) \
@@ -209,44 +328,125 @@ check-floorplan: $(PLACED_DEF)
 
 CHECK_DIR       := $(BUILD)/checks
 CHECK_THREADS   ?= 4
-LAYOUT_CHECK_INPUTS := $(FINAL_DEF) $(FINAL_SPEF) scripts/load_layout.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-# Script $(1) in mode $(2) on the DEF $(3), with the log $(4) and its reports
-# beside it. Each mode gets a session of its own, because the port delays
-# against the mean clock arrival can be set for one mode only in a session.
-layout_check = mkdir -p $(dir $(4)); MODE=$(2) DEF=$(3) SPEF=$(FINAL_SPEF) REPORT_DIR=$(dir $(4)) \
-    THREADS=$(CHECK_THREADS) openroad -exit -no_splash -no_init -threads $(CHECK_THREADS) $(1) > $(4) 2>&1; \
-    status=$$?; grep -v "^\[INFO" $(4); test $$status = 0
+# Every corner reads the final SPEF. Once the flow writes one SPEF per corner,
+# SPEF_CORNERS = slow typical fast has each corner read its own, and the
+# checks refuse the single file while those lie beside it.
+SPEF_CORNERS    ?= slow typical fast
+ifeq ($(SPEF_CORNERS),)
+CHECK_SPEFS     := $(FINAL_SPEF)
+CHECK_PARASITICS := SPEF=$(FINAL_SPEF)
+else
+CHECK_SPEFS     := $(foreach corner,$(SPEF_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).spef)
+CHECK_PARASITICS := $(foreach corner,$(SPEF_CORNERS),SPEF_$(corner)=$(BUILD)/final/$(DESIGN)_$(corner).spef)
+endif
+LAYOUT_CHECK_INPUTS := $(FINAL_DB) $(CHECK_SPEFS) scripts/load_layout.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-check-hold: $(LAYOUT_CHECK_INPUTS) scripts/check_hold.tcl
-	failed=0; for mode in func shift; do \
-	    $(call layout_check,scripts/check_hold.tcl,$$mode,$(FINAL_DEF),$(CHECK_DIR)/hold_$$mode.log) || failed=1; \
-	done; test $$failed = 0
+include tools/layout_checks.mk
 
-check-clocks: $(LAYOUT_CHECK_INPUTS) scripts/check_clocks.tcl
-	failed=0; for mode in func shift; do \
-	    $(call layout_check,scripts/check_clocks.tcl,$$mode,$(FINAL_DEF),$(CHECK_DIR)/clocks_$$mode.log) || failed=1; \
-	done; test $$failed = 0
+# ----------------------------------------------------------------------------
+# Checks of the hand-off views
+# ----------------------------------------------------------------------------
 
-sram-slack: $(LAYOUT_CHECK_INPUTS) scripts/sram_slack.tcl
-	$(call layout_check,scripts/sram_slack.tcl,func,$(FINAL_DEF),$(CHECK_DIR)/sram_slack.log)
+VIEW_CHECKS     := $(BUILD)/checks/views
+VIEW_TOLERANCE  ?= 0.020
+SIGNOFF_TIMING  ?= $(SIGNOFF_OUT)/$(DESIGN)/timing
+SIGNOFF_CORNER_slow    := slow_1p08V_125C
+SIGNOFF_CORNER_typical := typ_1p20V_25C
+SIGNOFF_CORNER_fast    := fast_1p32V_m40C
+CORNER_LIBS_slow       := $(SLOW_LIBS)
+CORNER_LIBS_typical    := $(TYPICAL_LIBS)
+CORNER_LIBS_fast       := $(FAST_LIBS)
 
-# Fault cases, each of which its check must find
-check-hold-fault: $(LAYOUT_CHECK_INPUTS) scripts/check_hold.tcl tests/cases/def_cell_swap.py
-	mkdir -p $(CHECK_DIR)/faults
-	python3 tests/cases/def_cell_swap.py hold-chain $(FINAL_DEF) $(CHECK_DIR)/faults/hold_chain.def
-	! { $(call layout_check,scripts/check_hold.tcl,func,$(CHECK_DIR)/faults/hold_chain.def,$(CHECK_DIR)/faults/hold_chain.log); }
-	grep -q "^hold slack func_typical: .*FAIL$$" $(CHECK_DIR)/faults/hold_chain.log \
-	    || { echo "check-hold-fault: the stripped hold path was not found"; exit 1; }
-	@echo "check-hold-fault: PASSED, the stripped hold path was found"
+.PHONY: check-views check-views-lef check-views-liberty check-views-sdc check-views-fault
 
-check-clocks-fault: $(LAYOUT_CHECK_INPUTS) scripts/check_clocks.tcl tests/cases/def_cell_swap.py
-	mkdir -p $(CHECK_DIR)/faults
-	python3 tests/cases/def_cell_swap.py clock-leaf $(FINAL_DEF) $(CHECK_DIR)/faults/clock_leaf.def
-	! { $(call layout_check,scripts/check_clocks.tcl,func,$(CHECK_DIR)/faults/clock_leaf.def,$(CHECK_DIR)/faults/clock_leaf.log); }
-	grep -q " all  *all .*FAIL$$" $(CHECK_DIR)/faults/clock_leaf.log \
-	    || { echo "check-clocks-fault: the slow leaf buffer was not found"; exit 1; }
-	@echo "check-clocks-fault: PASSED, the slow leaf buffer was found"
+check-views check-views-%: LAYOUT_THREADS = $(CHECK_THREADS)
+
+check-views: check-views-lef check-views-liberty check-views-sdc
+
+# Abstract $(1) as the layout tool reads it, dumped to $(2) and held to the
+# final DEF.
+check_lef = VIEW_LEF=$(1) OUT=$(2) $(call layout,scripts/check_views_lef.tcl,$(2:.txt=.log)) && \
+    python3 scripts/check_views_lef.py $(2) $(FINAL_DEF)
+
+# Liberty view $(2) of corner $(1) around a top of its own, against the
+# constraints $(3) and sign-off's port slacks, with the log $(4).
+check_liberty = test -f $(SIGNOFF_TIMING)/func/$(SIGNOFF_CORNER_$(1))/sta.tsv \
+    || { echo "$(SIGNOFF_TIMING): no sign-off timing at the $(1) corner"; exit 1; }; \
+    mkdir -p $(dir $(4)); \
+    ( CORNER=$(1) LIBERTY=$(2) CONSTRAINTS=$(3) CELL_LIBS="$(CORNER_LIBS_$(1))" VIEW_LEF=$(VIEW_LEF) \
+    TOLERANCE=$(VIEW_TOLERANCE) REPORT=$(4:.log=.rpt) SIGNOFF_PATHS=$(SIGNOFF_TIMING)/func/$(SIGNOFF_CORNER_$(1))/sta.tsv \
+    $(call layout,scripts/check_views_liberty.tcl,$(4)) > /dev/null ); status=$$?; \
+    sed -n '/^applied/,$$p' $(4); test $$status = 0
+
+# SDC $(1) read on the hand-off netlist, with the log $(2).
+check_sdc = mkdir -p $(dir $(2)); \
+    ( SDC=$(1) NETLIST=$(VIEW_NETLIST) CELL_LIBS="$(SLOW_LIBS)" \
+    $(call layout,scripts/check_views_sdc.tcl,$(2)) > /dev/null ); status=$$?; \
+    sed -n '/^sdc /,$$p' $(2); test $$status = 0
+
+check-views-lef: $(VIEW_LEF) $(FINAL_DEF) scripts/check_views_lef.tcl scripts/check_views_lef.py scripts/pin_table.py
+	mkdir -p $(VIEW_CHECKS)
+	$(call check_lef,$(VIEW_LEF),$(VIEW_CHECKS)/abstract.txt)
+
+check-views-liberty: $(VIEW_LIBS) $(VIEW_LEF) $(VIEW_DIR)/$(DESIGN)_func.sdc scripts/check_views_liberty.tcl
+	failed=0; $(foreach corner,slow typical fast,{ $(call check_liberty,$(corner),$(strip \
+	    $(VIEW_DIR)/$(DESIGN)_$(corner).lib),$(VIEW_DIR)/$(DESIGN)_func.sdc,$(VIEW_CHECKS)/liberty_$(corner).log); } \
+	    || failed=1;) test $$failed = 0
+
+check-views-sdc: $(VIEW_SDCS) $(VIEW_NETLIST) scripts/check_views_sdc.tcl
+	failed=0; $(foreach sdc,$(VIEW_SDCS),{ $(call check_sdc,$(sdc),$(VIEW_CHECKS)/$(notdir $(sdc:.sdc=.log))); } \
+	    || failed=1;) test $$failed = 0
+
+# Fault cases, each of which its check must find: a pin moved by 10 um, an
+# SDC that names a pin missing from the netlist, the project's own SDC with
+# its helper, and the fast corner's view checked at the slow corner.
+check-views-fault: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_NETLIST) $(FINAL_DEF) $(SDC_FUNC) \
+        scripts/check_views_lef.tcl scripts/check_views_lef.py scripts/check_views_liberty.tcl scripts/check_views_sdc.tcl
+	mkdir -p $(VIEW_CHECKS)/faults
+	awk '/^  PIN clk_mod$$/ { pin = 1 } pin && $$1 == "RECT" && !moved { $$3 += 10; $$5 += 10; moved = 1 } { print }' \
+	    $(VIEW_LEF) > $(VIEW_CHECKS)/faults/moved_pin.lef
+	! ( $(call check_lef,$(VIEW_CHECKS)/faults/moved_pin.lef,$(VIEW_CHECKS)/faults/moved_pin.txt) ) \
+	    > $(VIEW_CHECKS)/faults/moved_pin.out
+	grep -q "pin clk_mod has other shapes" $(VIEW_CHECKS)/faults/moved_pin.out \
+	    || { echo "check-views-fault: the moved pin was not found"; exit 1; }
+	sed '0,/get_pins {/s//get_pins {missing_/' $(VIEW_DIR)/$(DESIGN)_func.sdc > $(VIEW_CHECKS)/faults/missing_pin.sdc
+	! { $(call check_sdc,$(VIEW_CHECKS)/faults/missing_pin.sdc,$(VIEW_CHECKS)/faults/missing_pin.log); }
+	grep -q "matches nothing: get_pins" $(VIEW_CHECKS)/faults/missing_pin.log \
+	    || { echo "check-views-fault: the missing pin was not found"; exit 1; }
+	! { $(call check_sdc,$(SDC_FUNC),$(VIEW_CHECKS)/faults/helper.log); }
+	grep -q "sources a script" $(VIEW_CHECKS)/faults/helper.log \
+	    || { echo "check-views-fault: the helper was not found"; exit 1; }
+	! { $(call check_liberty,slow,$(VIEW_DIR)/$(DESIGN)_fast.lib,$(VIEW_DIR)/$(DESIGN)_func.sdc,$(strip \
+	    $(VIEW_CHECKS)/faults/fast_at_slow.log)); }
+	grep -q "beyond $(VIEW_TOLERANCE) ns, FAILED" $(VIEW_CHECKS)/faults/fast_at_slow.log \
+	    || { echo "check-views-fault: the wrong corner's view was not found"; exit 1; }
+	@echo "check-views-fault: PASSED, the moved pin, the missing pin, the helper and the wrong corner were found"
+
+# ----------------------------------------------------------------------------
+# Modulator views and die-level timing
+# ----------------------------------------------------------------------------
+
+DIE_DIR         := build/die
+SDC_DIE         := constraints/die.sdc
+MODULATOR_VIEWS := $(DIE_DIR)/views
+LATE_VIEWS      := $(DIE_DIR)/faults/late_views
+view_files       = $(foreach corner,slow typical fast,$(foreach side,max min,$(1)/smash_modulator_$(corner)_$(side).lib)) \
+    $(1)/die_top.v $(1)/die_settings.tcl
+MODULATOR_VIEW_FILES := $(call view_files,$(MODULATOR_VIEWS))
+LATE_VIEW_FILES := $(call view_files,$(LATE_VIEWS))
+
+.PHONY: modulator-views
+
+modulator-views: $(MODULATOR_VIEW_FILES)
+
+$(MODULATOR_VIEW_FILES) &: scripts/modulator_views.py
+	python3 scripts/modulator_views.py --out $(MODULATOR_VIEWS)
+
+$(LATE_VIEW_FILES) &: scripts/modulator_views.py
+	python3 scripts/modulator_views.py --out $(LATE_VIEWS) --late 0.3
+
+include tools/die.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -258,30 +458,82 @@ clean:
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 SIGNOFF_OUT     := build/signoff
 SIGNOFF_CORES   ?= 8
+SIGNOFF_FLAGS   ?=
+signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES)
 
-.PHONY: ci ci-model ci-function ci-early ci-layout signoff check-hold check-clocks sram-slack \
-        check-hold-fault check-clocks-fault
+.PHONY: signoff ci ci-steps ci-model ci-function ci-place ci-floorplan ci-early ci-flow ci-layout ci-eco \
+        ci-equiv ci-simulation ci-checks ci-faults ci-views ci-die
 
-# Each sign-off run gets its own folder, because a run empties its folder first.
-ci: ci-model ci-function gds check-floorplan ci-early ci-layout equiv scan-sim four-state \
-    check-hold check-clocks sram-slack
+# The whole sign-off, after every result and own check that it does not
+# make itself. The view checks compare with its port slacks, so they follow.
+signoff: gds eco-reports eco-rerun views check-floorplan equiv scan-sim four-state check-hold check-clocks \
+         sram-slack
+	$(signoff_run) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)
+	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(DESIGN)/timing
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The steps run side by side in CI_JOBS slots. Each sign-off run gets its own
+# folder, because a run empties its folder first, and each step's time is
+# appended to CI_TIMES.
+CI_JOBS         ?= 4
+CI_TIMES        := $(BUILD)/ci_times.txt
+timed            = start=$$(date +%s); $(2); status=$$?; \
+    echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_TIMES); exit $$status
+
+ci:
+	mkdir -p $(BUILD)
+	rm -f $(CI_TIMES)
+	start=$$(date +%s); $(MAKE) -j $(CI_JOBS) --output-sync=target SIGNOFF_CORES=4 ci-steps; status=$$?; \
+	    cat $(CI_TIMES); echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+ci-steps: ci-model ci-function ci-floorplan ci-early ci-layout ci-eco ci-equiv ci-simulation ci-checks ci-faults \
+          ci-views ci-die
 
 ci-model:
-	python3 model/check.py --quick
+	@$(call timed,model,python3 model/check.py --quick)
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	    --out $(SIGNOFF_OUT)/function
+	@$(call timed,function,$(signoff_run) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function)
 
-ci-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+ci-place:
+	@$(call timed,placement,$(MAKE) place)
 
-ci-layout: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack \
-	    -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/layout
+ci-floorplan: ci-place
+	@$(call timed,floorplan,$(MAKE) check-floorplan)
 
-signoff: gds views check-floorplan equiv scan-sim four-state check-hold check-clocks sram-slack
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(DESIGN)
+ci-early: ci-place
+	@$(call timed,early,$(signoff_run) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early)
+
+ci-flow: ci-place
+	@$(call timed,flow,$(MAKE) gds eco-reports)
+
+ci-layout: ci-flow
+	@$(call timed,layout,$(signoff_run) --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	    --out $(SIGNOFF_OUT)/layout)
+
+ci-eco: ci-flow
+	@$(call timed,eco,$(MAKE) eco-rerun)
+
+ci-equiv: ci-flow
+	@$(call timed,equivalence,$(MAKE) equiv)
+
+ci-simulation: ci-flow
+	@$(call timed,simulation,$(MAKE) scan-sim four-state)
+
+ci-checks: ci-flow
+	@$(call timed,checks,$(MAKE) check-hold check-clocks sram-slack)
+
+ci-faults: ci-flow
+	@$(call timed,faults,$(MAKE) check-faults check-hold-fault check-clocks-fault)
+
+ci-views: ci-layout
+	@$(call timed,views,$(MAKE) views check-views check-views-fault SIGNOFF_TIMING=$(SIGNOFF_OUT)/layout/timing)
+
+ci-die: ci-flow
+	@$(call timed,die,$(MAKE) die-check die-check-fault)
 
 # ----------------------------------------------------------------------------
 # Equivalence and netlist simulation

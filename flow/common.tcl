@@ -48,36 +48,55 @@ proc add_mode {mode sdc} {
 }
 
 # Reads every mode's constraints again once the tree stands, so that port
-# delays against the mean clock arrival find their reference pin, and puts
-# the hold margins on the early group and on what it drives.
+# delays against the mean clock arrival find their reference pin.
 proc reload_constraints {} {
     set ::clock_tree_built 1
     set first ""
     foreach mode {func shift} sdc [list $::env(SDC_FUNC) $::env(SDC_SHIFT)] {
         if {[llength [get_modes $mode]]} {
             read_sdc -mode $mode $sdc
-            set_mode $mode
-            set_clock_uncertainty -hold $::capture_uncertainty [early_capture_pins]
-            set_clock_uncertainty -hold $::early_uncertainty [concat [sram_clock_pins] [interface_clock_pins]]
             if {$first eq ""} { set first $mode }
         }
     }
     set_mode $first
 }
 
-# Clock pins of the registers that the interface registers drive. The early
-# clock of the launch takes hold away from these paths, and sign-off's fast
-# corner reads them about 0.07 ns worse than the flow.
-proc early_capture_pins {} {
-    set interface [interface_clock_pins]
-    set outputs {}
-    foreach pin [get_pins -of_objects [get_cells -of_objects $interface]] {
-        if {[get_property $pin direction] eq "output"} {
-            lappend outputs $pin
+# Repairs hold to a margin over the constraints' uncertainty. The margin is
+# added to the clocks' hold uncertainty and repair aims just under zero,
+# because with a margin of its own repair also pads the ends that meet it
+# narrowly (946 cells after global routing for an unchanged worst slack).
+proc repair_hold {margin args} {
+    set modes {}
+    foreach mode {func shift} {
+        if {[llength [get_modes $mode]]} { lappend modes $mode }
+    }
+    foreach mode $modes {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
+    }
+    repair_timing -hold -hold_margin -0.001 {*}$args
+    foreach mode $modes {
+        set_mode $mode
+        set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+    }
+    set_mode [lindex $modes 0]
+}
+
+# Reads the copy of an extracted SPEF that the extraction wrote for each
+# corner into the scenes of that corner.
+proc read_corner_parasitics {spef} {
+    foreach scene $::stage_scenes {
+        set corner [expr {$scene eq "" ? [lindex $::stage_corners 0] : [lindex [split $scene _] end]}]
+        set file [file rootname $spef]_$corner.spef
+        if {![file exists $file]} {
+            error "no parasitics of the $corner corner: $file"
+        }
+        if {$scene eq ""} {
+            read_spef $file
+        } else {
+            read_spef -corner $scene $file
         }
     }
-    set captures [lsearch -all -inline -not -exact [get_fanout -from $outputs -endpoints_only -only_cells] ""]
-    clock_pins_of $captures
 }
 
 # Register clock pins of a list of cells.

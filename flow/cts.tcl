@@ -128,7 +128,7 @@ set_clock_latency -$early_offset [concat $interface_pins $sram_pins]
 # ----------------------------------------------------------------------------
 
 detailed_placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -latency_as_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$::env(CTS_TOOL_OPTIONS)
 report_cts -out_file $::env(REPORT_DIR)/cts.rpt
 detailed_placement
 
@@ -188,7 +188,7 @@ puts [format "shift balance: clk_bb tree %.3f ns later in shift by %d buffers" $
 reload_constraints
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

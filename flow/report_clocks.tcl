@@ -12,7 +12,7 @@ reload_constraints
 switch $::env(PARASITICS) {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted      { extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules }
+    extracted      { read_corner_parasitics $::env(SPEF) }
     default        { error "unknown parasitics $::env(PARASITICS)" }
 }
 

@@ -50,10 +50,10 @@ proc slack_rows {path_delay scene_name} {
 }
 
 # Path reports of the worst paths in every scene, and one summary table.
-proc write_timing_reports {} {
+proc write_timing_reports {{name slack}} {
     set dir $::env(REPORT_DIR)
-    set summary [open $dir/slack.rpt w]
-    puts $summary [format "%-10s %-6s %-12s %10s %12s %8s" scene check group wns_ns tns_ns failing]
+    set summary [open $dir/$name.rpt w]
+    puts $summary [format "%-13s %-6s %-12s %10s %12s %8s" scene check group wns_ns tns_ns failing]
     foreach scene_name $::stage_scenes {
         set scene [scene_option $scene_name]
         set corner [expr {$scene_name eq "" ? [lindex $::stage_corners 0] : $scene_name}]
@@ -64,12 +64,16 @@ proc write_timing_reports {} {
         foreach {check path_delay} {setup max hold min} {
             foreach row [slack_rows $path_delay $scene_name] {
                 lassign $row group worst total failing
-                set line [format "%-10s %-6s %-12s %10.3f %12.3f %8d" $corner $check $group $worst $total $failing]
+                set line [format "%-13s %-6s %-12s %10.3f %12.3f %8d" $corner $check $group $worst $total $failing]
                 puts $summary $line
                 puts $line
             }
         }
     }
+    set line [format "design rules: slew %d, capacitance %d, fanout %d" [sta::max_slew_violation_count] \
+                  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    puts $summary $line
+    puts $line
     close $summary
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/design_rules.rpt
 }

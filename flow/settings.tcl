@@ -67,17 +67,8 @@ set cts_cluster_size   8
 set cts_max_skew       0.20
 set early_offset       0.40
 set cts_setup_margin   0.0
-set hold_margin        0.08
-
-# Hold uncertainty at the SRAM clock pins and the modulator interface
-# registers, the constraints' 0.05 ns and a margin of 0.1 ns. The macros'
-# hold times are large and coarsely modelled, and input hold binds at the
-# slow corner, where sign-off's wires read slower than the flow's.
-set early_uncertainty  0.15
-
-# Hold uncertainty at the registers that the interface registers drive, the
-# constraints' 0.05 ns and a margin of 0.05 ns.
-set capture_uncertainty 0.10
+set hold_uncertainty   0.05
+set hold_margin        0.04
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -90,3 +81,12 @@ set route_setup_margin 0.0
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Extraction and ECO
+# ----------------------------------------------------------------------------
+
+# Capacitance scale of the slow, typical and fast RC corners
+set rc_scale           {slow 1.12 typical 1.00 fast 0.88}
+set eco_hold_margin    0.01
+set eco_setup_margin   0.0

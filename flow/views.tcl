@@ -13,6 +13,16 @@ switch $::env(VIEW) {
         write_abstract_lef -bloat_occupied_layers $::env(OUT)
     }
     liberty {
+        # The timing model would count a port's driving cell into every arc
+        # from that port, the clock ports' included, so the constraints
+        # must come without set_driving_cell.
+        set stream [open $::env(SDC_FUNC)]
+        set constraints [read $stream]
+        close $stream
+        if {[regexp -line {^\s*set_driving_cell} $constraints]} {
+            error "$::env(SDC_FUNC) sets driving cells"
+        }
+
         set ::clock_tree_built 1
         load_stage $::env(IN_DB)
         read_spef $::env(SPEF)

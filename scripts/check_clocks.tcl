@@ -15,46 +15,6 @@ set limits [dict create \
     clk_bb  {insertion 2.7 skew 0.6}]
 
 # ----------------------------------------------------------------------------
-# Tree of each clock pin
-# ----------------------------------------------------------------------------
-
-# A clock net is followed back through buffers, inverters and clock gates to
-# the root multiplexer of its tree. Each driver passes on the one input pin
-# that carries a clock.
-set tree_of_net [dict create]
-proc tree_of {pin} {
-    set net [get_nets -of_objects $pin]
-    set name [get_full_name $net]
-    if {[dict exists $::tree_of_net $name]} {
-        return [dict get $::tree_of_net $name]
-    }
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-        error "clock net $name has [llength $driver] drivers"
-    }
-    set inst [get_cells -of_objects $driver]
-    set inst_name [get_full_name $inst]
-    if {[string match *clk_mod_mux* $inst_name]} {
-        set tree clk_mod
-    } elseif {[string match *clk_bb_mux* $inst_name]} {
-        set tree clk_bb
-    } else {
-        set inputs {}
-        foreach input [get_pins -of_objects $inst -filter "direction == input"] {
-            if {[llength [get_property $input clocks]]} {
-                lappend inputs $input
-            }
-        }
-        if {[llength $inputs] != 1} {
-            error "clock net $name: $inst_name has [llength $inputs] clock inputs"
-        }
-        set tree [tree_of [lindex $inputs 0]]
-    }
-    dict set ::tree_of_net $name $tree
-    return $tree
-}
-
-# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 

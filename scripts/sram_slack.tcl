@@ -17,11 +17,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[info exists ::env(NUM_CHANNELS)]} {
     set expected [expr {2 * $::env(NUM_CHANNELS) + 2}]
     if {[dict size $macros] != $expected} {
-        error "[dict size $macros] macros in $::env(DEF), not $expected"
+        error "[dict size $macros] macros in $::env(DB), not $expected"
     }
 }
 if {![dict size $macros]} {
-    error "no macros in $::env(DEF)"
+    error "no macros in $::env(DB)"
 }
 
 # ----------------------------------------------------------------------------

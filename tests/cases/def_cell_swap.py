@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# def_cell_swap.py  Final DEF with hold or clock cells spoiled
+# def_cell_swap.py  Hold or clock cells of the final DEF to spoil
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -71,7 +71,7 @@ def hold_chain(lines, masters):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy of a final DEF with one fault for the layout checks")
+    parser = argparse.ArgumentParser(description="Cell swaps that put one fault into the layout checks")
     parser.add_argument("fault", choices=["hold-chain", "clock-leaf"])
     parser.add_argument("input")
     parser.add_argument("output")
@@ -100,14 +100,11 @@ def main():
         chosen = leaves[:1]
         replacement = "sg13g2_dlygate4sd3_1"
 
-    for name in chosen:
-        number, master = masters[name]
-        match = COMPONENT.match(lines[number])
-        lines[number] = match.group(1) + name + match.group(3) + replacement + match.group(5) + "\n"
-        print(f"{name}: {master} -> {replacement}")
-
+    # One instance and its new master a line
     with open(args.output, "w") as handle:
-        handle.writelines(lines)
+        for name in chosen:
+            handle.write(f"{name} {replacement}\n")
+            print(f"{name}: {masters[name][1]} -> {replacement}")
 
 
 if __name__ == "__main__":
