@@ -682,8 +682,83 @@ Budget, 2% of the cell area                                      37,397        2
 Three delay cells per modulator input are needed because at the slow corner
 each gives about 0.6 ns, against about 0.26 ns at the fast corner, while the
 interface registers sit near 2.0 ns of insertion. The early group is therefore
-part of the plan and not an option. The project's hold report gives the
-hold-buffer area and the typical-corner hold on every routed database.
+part of the plan and not an option. The project's hold report (``make
+check-hold``) gives the hold-buffer area by pin class and the worst hold of each
+class on every routed database.
+
+10.1 Measured hold cells
+------------------------
+
+The hold report of run 011 (commit of the flow that added the ECO stage, RTL
+``1b57e7b``) counts 1,749 hold cells of 24,308 um2, 1.21% of the standard-cell
+area, against the estimates as listed in the table below. A cell that serves
+endpoints of several classes is counted in the first of them.
+
+==================================  =========  ==========  ========  =========
+Pin class                           Cells      Area (um2)  Share     Estimate
+==================================  =========  ==========  ========  =========
+Modulator inputs                    698        10,841      0.54%     0.73%
+Early group to main group           200        2,522       0.13%     none
+SRAM inputs                         569        7,464       0.37%     0.26%
+Shift paths along the chains        151        1,760       0.09%     small
+``clk_mod`` and ``clk_bb`` crossings 66        905         0.04%     none
+Other (baseband ports in shift)     65         815         0.04%     none
+Total                               1,749      24,308      1.21%     1.1%
+==================================  =========  ==========  ========  =========
+
+The SRAM inputs exceed their estimate because the early clock gains less than
+the planned 0.4 ns once derates and common-path pessimism are counted (a median
+of 0.35 ns at the slow corner and 0.15 ns at the fast one), while the macros'
+hold times are large (a median of 0.95 ns at the slow corner and 0.37 ns at the
+fast one). Both corners bind, so the estimate is corrected to the measured
+0.37%. The paths from the early group into the main group are launched by the
+280 capture registers of the modulator codes, whose loads are clocked 0.24 ns
+(fast) to 0.51 ns (slow) later. Their cells are the price of the early group
+and were not estimated. The shift paths, the crossings between the trees and
+the baseband ports in shift mode come from the ``clk_bb`` tree arriving 0.24 to
+0.50 ns before ``clk_mod`` under ``clk_scan``, and from chain hops between
+neighbouring flops on different clock leaves. Together they take 0.17%. The
+total of 1.21% leaves 0.79% of the cell area to the 2% limit.
+
+Up to run 008 the hold cells took 1.78%. Three changes of the flow removed the
+excess: the registers driven by the early group lost their extra 0.05 ns of
+hold uncertainty and the SRAM and interface pins their extra 0.10 ns, because
+the ECO now repairs on the sign-off's parasitics (section 10.2), and hold
+repair no longer pads ends that already meet their margin. Run 010 showed the
+last effect, where repair after global routing added 946 cells for an
+unchanged worst slack.
+
+10.2 Margins of the flow
+------------------------
+
+Each repair aims at the constraints' uncertainty (0.05 ns for hold, 0.2 ns and
+0.3 ns for setup) plus a margin that covers only what the later steps change.
+The margins are given in the table below.
+
+==================  ==============================  ===========  ============
+Stage               Parasitics                      Hold margin  Setup margin
+==================  ==============================  ===========  ============
+Placement           Placement estimates             none         0
+Clock trees         Placement estimates             0.04 ns      0
+Global routing      Global-route estimates          0.04 ns      0
+ECO                 Extracted, each RC corner       0.01 ns      0
+==================  ==============================  ===========  ============
+
+The ECO times every mode at the slow, typical and fast corners on the
+parasitics that the sign-off uses there. The routed DEF is extracted in
+OpenROAD with the kit's extraction rules and the technology LEF's cut
+resistances, and each corner reads a copy with the capacitance scaled by 1.12
+(slow, maximum RC), 1.00 (typical) and 0.88 (fast, minimum RC). On the layout
+of run 008 this extraction equalled the sign-off's file line for line, and the
+flow's timer read the sign-off's worst fast-corner hold within 0.2 ps. The ECO's
+hold margin of 0.01 ns therefore covers only the rounding of repair. Setup needs
+none.
+
+The hold margin of 0.04 ns at the clock trees and global routing covers what
+detailed routing changes. In run 011 the worst fast-corner hold fell from
++0.048 ns on global-route estimates to -0.006 ns on the extracted wires, and
+the ECO mended the ends below its margin with 43 changed cells. A smaller
+margin moves more of the repair into the ECO, where each cell costs routing.
 
 11 Power grid
 =============
@@ -706,8 +781,11 @@ SRAM straps            Metal5       1.8         12.6        Across the SRAMs' Me
 The ring and the top straps are the block's supply pins, where the chip grid
 lands on it, and the block is fed at its boundary rather than over every strap.
 Both SRAM supplies (``VDD!`` and ``VDDARRAY!``) join VDD. Static IR drop must
-stay within 3% of the supply on each rail. The block is one level, so the whole
-3% belongs to it.
+stay within 3% of the supply on each rail, from the receiver die's supply pads
+to every cell. The drops of the die's grid and of the block add, so the limit is
+shared out: the block's share is 0.5% on each rail, measured from its own supply
+pins, and the die's grid has the remaining 2.5% up to those pins. The sign-off
+holds the block to the whole 3% and to its 0.5% share as a goal.
 
 12 Scan
 =======

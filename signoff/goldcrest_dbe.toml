@@ -71,6 +71,12 @@ to_ns    = "steady_end_ns"
 [decks]
 extra_rules = false
 
+# The block's share of the 3% static drop, since the receiver die's grid adds
+# its own drop up to the block's supply pins
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.5
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
