@@ -6,67 +6,297 @@ Goldcrest-DBE integration notes
 =======
 
 Goldcrest-DBE is delivered as one hard block, ``goldcrest_dbe``, with five
-channels. The receiver die places it between the modulators on its west side
-and the baseband fabric on its east side. The hand-off views are built by
-``make handoff`` into ``build/goldcrest_dbe/handoff`` and are listed in the
-table below.
+channels, an outline of 2,664.00 x 1,776.60 um and the supplies VDD and VSS.
+The receiver die places it between the modulators on its west side and the
+baseband fabric on its east side. The figures of these notes come from the
+layout of run 008 (commit ``b63e0d3``) and its full sign-off, and are refreshed
+when the layout changes.
 
-==================  ==========================================================
-View                Use
-==================  ==========================================================
-GDS                 Layout of the block, SRAM macros included
-LEF                 Abstract for placement and routing at the top
-Liberty             Timing view at the slow, typical and fast corners
-Netlist             Routed Verilog netlist with scan
-SPEF                Parasitics of the routed block at each corner
-SDC                 Constraints of the ``func`` and ``shift`` modes
-==================  ==========================================================
+The hand-off views are built from the final database by ``make views`` into
+``build/goldcrest_dbe/views``. They are listed in the table below.
+
+==========================  ==========================================  ==============
+File                        Use                                         Make target
+==========================  ==========================================  ==============
+``goldcrest_dbe.gds``       Layout of the block, SRAM macros included   ``views``
+``goldcrest_dbe.lef``       Abstract for placement and routing          ``lef``
+``goldcrest_dbe_*.lib``     Timing view at the slow, typical and fast   ``liberty``
+                            corners, functional mode
+``goldcrest_dbe.v``         Routed netlist with scan, without fill      ``netlist``
+``goldcrest_dbe.spef``      Parasitics of the routed block              ``spef``
+``goldcrest_dbe_*.sdc``     Constraints of the ``func`` and ``shift``   ``sdc``
+                            modes
+``goldcrest_dbe_pins.rst``  Pin and supply tables of sections 2 and 4   ``views``
+==========================  ==========================================  ==============
+
+Each corner's Liberty view is written in a session that has only that corner's
+libraries loaded, from the functional constraints without their
+``set_driving_cell`` lines, because the timing model would otherwise count the
+driving cell of every input, the clock ports' included, into its arcs. That copy
+of the constraints is made by ``make`` at build time. Each corner reads the
+parasitics named by the make variable ``VIEW_SPEF_slow``, ``VIEW_SPEF_typical``
+or ``VIEW_SPEF_fast``, all of which name the one extraction of the final stage
+by default.
 
 2 Pins and edges
 ================
 
-The pins lie on three edges, as the specification's floorplan section draws
-them. The modulator pins are on the west edge in channel order from north to
+The pins lie on three edges, as *Goldcrest-DBE specification*, section 8,
+draws them. The modulator pins are on the west edge in channel order from north to
 south, with ``clk_mod`` and ``rst_mod_n`` at the southern end beside the
 modulators' divider. The baseband link is on the east edge with ``clk_bb`` in
-the middle, and the test pins and ``clk_scan`` are on the south edge. Signals
-use Metal1 to Metal5 only, so the top may route over the block on TopMetal1 and
-TopMetal2 only where it keeps clear of the block's grid.
+the middle, and the test pins and ``clk_scan`` are on the south edge. Every
+signal pin is a Metal3 shape of 0.72 x 0.20 um at the west and east edges and a
+Metal2 shape of 0.20 x 0.72 um at the south edge, each reaching 0.72 um into the
+block from the outline.
 
-The receiver die carries four modulators. The block's fifth channel has its own
-72 modulator pins (``mod_code1[159:128]``, ``mod_code2[119:96]``,
-``mod_dither[39:32]`` and ``mod_level[39:32]``). Its inputs must be driven or
-tied at the top, and its channel can be switched off through CHANNEL_ENABLE,
-which stops its clock.
+The pins of run 008 are summarized by edge and bus in the table below, which
+``scripts/pin_table.py`` generates from the final DEF (``make views`` writes it
+as ``goldcrest_dbe_pins.rst``). Positions are the pin centres along the edge,
+from the block's south-west corner.
 
-3 Clocks and resets
-===================
+=====  =======  ======================  ====  =========  ======  =========  =======
+Edge   Channel  Port                    Pins  Direction  Layer   From (um)  To (um)
+=====  =======  ======================  ====  =========  ======  =========  =======
+west   0        ``mod_code1[31:0]``     32    input      Metal3  1465.80    1747.62
+west   0        ``mod_code2[23:0]``     24    input      Metal3  1451.52    1728.72
+west   0        ``mod_dither[7:0]``     8     output     Metal3  1446.90    1714.44
+west   0        ``mod_level[7:0]``      8     output     Metal3  1408.68    1442.28
+west   1        ``mod_code1[63:32]``    32    input      Metal3  1122.24    1404.06
+west   1        ``mod_code2[47:24]``    24    input      Metal3  1107.96    1384.74
+west   1        ``mod_dither[15:8]``    8     output     Metal3  1102.92    1370.46
+west   1        ``mod_level[15:8]``     8     output     Metal3  1064.70    1098.30
+west   2        ``mod_code1[95:64]``    32    input      Metal3  778.26     1060.08
+west   2        ``mod_code2[71:48]``    24    input      Metal3  763.98     1041.18
+west   2        ``mod_dither[23:16]``   8     output     Metal3  759.36     1026.48
+west   2        ``mod_level[23:16]``    8     output     Metal3  721.14     754.32
+west   3        ``mod_code1[127:96]``   32    input      Metal3  434.70     716.10
+west   3        ``mod_code2[95:72]``    24    input      Metal3  420.42     697.20
+west   3        ``mod_dither[31:24]``   8     output     Metal3  415.38     682.92
+west   3        ``mod_level[31:24]``    8     output     Metal3  377.16     410.76
+west   4        ``mod_code1[159:128]``  32    input      Metal3  90.72      372.54
+west   4        ``mod_code2[119:96]``   24    input      Metal3  76.44      353.22
+west   4        ``mod_dither[39:32]``   8     output     Metal3  71.82      338.94
+west   4        ``mod_level[39:32]``    8     output     Metal3  33.60      66.78
+west   -        ``rst_mod_n``           1     input      Metal3  28.56      28.56
+west   -        ``clk_mod``             1     input      Metal3  23.94      23.94
+east   -        ``bb_out_data[63:0]``   64    output     Metal3  28.98      1747.62
+east   -        ``bb_out_valid``        1     output     Metal3  980.28     980.28
+east   -        ``bb_out_ready``        1     input      Metal3  956.34     956.34
+east   -        ``bb_out_first``        1     output     Metal3  932.40     932.40
+east   -        ``bb_out_resp``         1     output     Metal3  908.46     908.46
+east   -        ``clk_bb``              1     input      Metal3  888.30     888.30
+east   -        ``rst_bb_n``            1     input      Metal3  868.14     868.14
+east   -        ``bb_in_valid``         1     input      Metal3  855.54     855.54
+east   -        ``bb_in_ready``         1     output     Metal3  842.94     842.94
+east   -        ``bb_in_data[31:0]``    32    input      Metal3  435.96     830.34
+south  -        ``scan_in[15:0]``       16    input      Metal2  120.00     2472.48
+south  -        ``scan_out[15:0]``      16    output     Metal2  191.52     2544.00
+south  -        ``scan_en``             1     input      Metal2  1260.48    1260.48
+south  -        ``clk_scan``            1     input      Metal2  1332.00    1332.00
+south  -        ``scan_mode``           1     input      Metal2  1403.52    1403.52
+=====  =======  ======================  ====  =========  ======  =========  =======
 
-``clk_mod`` must reach the block's pin from the modulators' divide-by-8 with the
-modulator interface timed at that pin: phase data valid at most 2.4 ns after the
-clock edge at the pin and held at least 0.5 ns, dither and level outputs valid
-2.4 ns after it with 0.4 ns of hold at the modulator. The block's clock tree
-places its interface registers in an early group so that these budgets hold
-against the clock at the pin. The baseband link is timed against the mean
-arrival of ``clk_bb`` at the block's registers, with 4.5 ns of input delay and
-5.0 ns of output delay. ``clk_scan`` drives both trees while ``scan_mode`` is 1.
+The block routes on every layer from Metal1 to TopMetal2, and the LEF obstructs
+each of them over the whole outline. The top therefore routes no signal across
+the block and reaches each pin at the edge.
 
-``rst_mod_n`` and ``rst_bb_n`` are asynchronous and may be asserted alone or
-together, at any time. Each must stay low for at least two cycles of its clock
-for the flush of the link to start. ``bb_in_ready`` shows when the block takes
-configuration packets again.
+3 Clocks
+========
+
+Each clock enters at one pin and drives its own tree, as listed in the table
+below. ``clk_mod`` and ``clk_bb`` are asynchronous to each other, and
+``clk_scan`` drives both trees through the root multiplexers while
+``scan_mode`` is 1.
+
+===============  ===========  ========================================  =========
+Clock            Period       Entry pin                                 Layer
+===============  ===========  ========================================  =========
+``clk_mod``      6.666 ns     West edge, 23.94 um from the south edge   Metal3
+``clk_bb``       10.0 ns      East edge, 888.30 um from the south edge  Metal3
+``clk_scan``     20.0 ns      South edge, 1,332.00 um from the west     Metal2
+===============  ===========  ========================================  =========
+
+The insertion delay from the pin to the registers and the skew between them are
+given in the table below for the layout of run 008, as ``make check-clocks``
+reported them with extracted parasitics. The modulator interface registers of
+``clk_mod`` form an early group that is clocked about 0.43 ns ahead of the main
+group at the slow corner, so the ``clk_mod`` skew includes that offset. The mean
+arrival is the reference of the port budgets in section 5, as the full sign-off
+of run 008 found it.
+
+======================  ===========  ===========  ===========
+Figure                  Slow         Typical      Fast
+======================  ===========  ===========  ===========
+clk_mod insertion       2.324 ns     1.530 ns     1.074 ns
+clk_mod skew            0.524 ns     0.364 ns     0.284 ns
+clk_bb insertion        1.052 ns     0.669 ns     0.457 ns
+clk_bb skew             0.117 ns     0.081 ns     0.060 ns
+clk_bb mean arrival     1.031 ns     0.656 ns     0.447 ns
+clk_scan mean arrival   3.172 ns     2.002 ns     1.339 ns
+======================  ===========  ===========  ===========
+
+The Liberty views carry the insertion of each tree as the arcs
+``min_clock_tree_path`` and ``max_clock_tree_path`` of its clock pin, so a top
+that balances its own tree against the block can read it there.
 
 4 Power
 =======
 
-The block's supply pins are its core ring and top straps on TopMetal1 and
-TopMetal2, where the chip grid lands. VDD and VSS are the only supplies, and
-the SRAM array supply joins VDD inside the block. The specification's limit of
-3% static IR drop per rail covers the block from its pins inward. The chip grid
-up to the block's pins adds its own drop, so the top must keep the supply at the
-pins within the block's operating range.
+VDD and VSS are the only supplies, and both SRAM supplies (``VDD!`` and
+``VDDARRAY!``) join VDD inside the block. The supply pins are the block's core
+ring and its top straps on TopMetal1 and TopMetal2. The pin shapes of run 008
+are given in the table below, generated with the signal pins of section 2.
+Positions are strap centres, x for vertical and y for horizontal shapes.
 
-5 Scan
+===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
+Net  Layer      Shape   Count  Direction   Width (um)  Pitch (um)  First (um)  Last (um)  Extent (um)
+===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
+VDD  TopMetal1  straps  52     vertical    2.20        50.40       57.96       2628.36    2.40 to 1774.20
+VDD  TopMetal1  ring    2      vertical    5.00        -           6.16        2657.84    2.40 to 1774.20
+VDD  TopMetal2  straps  34     horizontal  2.20        50.40       56.70       1719.90    3.66 to 2660.34
+VDD  TopMetal2  ring    2      horizontal  5.00        -           4.90        1771.70    3.66 to 2660.34
+VSS  TopMetal1  straps  52     vertical    2.20        50.40       32.76       2603.16    2.40 to 1774.20
+VSS  TopMetal1  ring    2      vertical    5.00        -           13.16       2650.84    9.40 to 1767.20
+VSS  TopMetal2  straps  35     horizontal  2.20        50.40       31.50       1745.10    3.66 to 2660.34
+VSS  TopMetal2  ring    2      horizontal  5.00        -           11.90       1764.70    10.66 to 2653.34
+===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
+
+The die grid lands on the block's TopMetal2 straps. Its own TopMetal2 straps
+must run east and west across the block on the block's positions, VSS at
+31.50 um plus a multiple of 50.40 um from the block's south edge and VDD
+25.20 um above each VSS strap, each at least 2.2 um wide and overlapping the
+block's strap over its whole length. The block must therefore be placed with
+its south edge on the die grid's 50.40 um pitch. The LEF obstructs TopMetal2
+over the outline, so the die's straps over the block must come from its power
+grid script and not from the router. The block's own
+TopMetal1 straps join its TopMetal2 straps inside the block and need no
+connection from the die.
+
+The specification's limit of 3% static IR drop per rail covers the whole path
+from the die's supply pads to every cell, so the drops of the die grid and of
+the block add. The block's share is 0.5% of the supply on each rail, which
+leaves 2.5% to the die grid up to the block's TopMetal2 straps. The full
+sign-off of run 008 computed 0.15% on VDD and 0.10% on VSS for the block, with
+ideal supplies on all 36 VDD and 37 VSS TopMetal2 pin shapes. The die must feed
+every one of these straps, because a strap left unfed raises the block's own
+drop above that figure.
+
+5 Interface timing
+==================
+
+The port budgets are the specification's and are given, with the reference of
+each, in *Goldcrest-DBE interface*, section 2.3. They are summarized
+in the table below together with what they leave to each side within one
+period, less the clock uncertainty (0.2 ns setup on ``clk_mod``, 0.3 ns on
+``clk_bb``, 0.05 ns hold on both).
+
+=============================  ============  =====================  ==================================
+Ports                          Budget        Reference              Left to the block
+=============================  ============  =====================  ==================================
+``mod_code1``, ``mod_code2``   2.4 ns valid  ``clk_mod`` edge at    4.07 ns to the capture register,
+                               0.5 ns hold   the block's pin        0.45 ns of hold
+``mod_dither``, ``mod_level``  2.4 ns setup  ``clk_mod`` edge at    4.07 ns from the clock pin to the
+                               0.4 ns hold   the block's pin        output, no change before 0.45 ns
+``bb_*`` inputs                4.5 ns        Mean ``clk_bb``        5.2 ns to the capture register
+                                             arrival (section 3)
+``bb_*`` outputs               5.0 ns        Mean ``clk_bb``        4.7 ns from the edge to the pin
+                                             arrival (section 3)
+=============================  ============  =====================  ==================================
+
+The modulator interface is timed against the clock at the block's own
+``clk_mod`` pin, because the modulators launch and capture on the divider's
+edge. The die must route ``clk_mod`` and the modulator signals so that the
+divider's edge reaches the modulators and the block's pin together. Any delay of
+the edge at the block's pin behind its arrival at a modulator moves the phase
+data window earlier by as much, which costs hold on the inputs, and moves the
+outputs later at the modulator, which costs their setup. The baseband link is
+timed against the mean arrival of ``clk_bb`` at the block's registers, so the
+die's clock tree must deliver ``clk_bb`` to the baseband fabric's registers at
+that same time, which the Liberty views give as the clock tree path of
+``clk_bb``.
+
+The worst port slacks that the full sign-off of run 008 found against these
+budgets are given in the table below, as setup and hold in each column. The
+modulator outputs at the slow corner hold the block's worst setup slack.
+
+=============================  ================  ================  ================
+Ports                          Slow              Typical           Fast
+=============================  ================  ================  ================
+``mod_code1``, ``mod_code2``   +2.101 / +0.124   +2.893 / +0.157   +3.313 / +0.204
+``mod_dither``, ``mod_level``  +0.293 / +2.328   +1.693 / +1.301   +2.477 / +0.715
+``bb_*`` inputs                +2.536 / +0.530   +3.570 / +0.311   +4.141 / +0.192
+``bb_*`` outputs               +3.051 / +0.999   +3.720 / +0.572   +4.096 / +0.349
+=============================  ================  ================  ================
+
+In shift mode every port is timed against the mean arrival of ``clk_scan`` with
+8 ns of input and output delay in its 20 ns period.
+
+6 Resets
+========
+
+``rst_mod_n`` and ``rst_bb_n`` are asynchronous and active low, and may be
+asserted alone or together at any time. Each is released through a two-stage
+synchronizer in its own domain. The sequence of each domain is as follows:
+
+1. The reset pin falls. The domain's registers are reset at once, and the
+   other domain learns of it through a two-stage synchronizer.
+2. Either reset starts a flush of the packer, the output FIFO and both halves
+   of the link's request and response handshakes. ``bb_in_ready`` is 0 during
+   either reset and during the flush. A word that the block presents on
+   ``bb_out`` when ``rst_mod_n`` falls stays until it is accepted, while
+   ``rst_bb_n`` clears ``bb_out_valid`` at once.
+3. The reset pin rises. The domain leaves reset at the second edge of its own
+   clock after the pin rises, and ``rst_mod_n`` must rise more than a setup
+   time before the first of these ``clk_mod`` edges. The phase data captured at
+   the third ``clk_mod`` edge is input cycle 0.
+4. The flush completes once both domains are out of reset, and
+   ``bb_in_ready`` rises again, after the latency that *Goldcrest-DBE
+   interface* gives in section 3.4.
+
+A reset of ``clk_mod`` alone returns the registers to their reset values and
+restarts the datapath and the sample times at s[0]. A reset of ``clk_bb`` alone
+keeps the registers and the datapath running. A request in flight when either
+reset is asserted does not complete. Each reset must stay low for at least two
+cycles of its clock for the flush to start. While ``scan_mode`` is 1 both
+internal resets are held inactive. *Goldcrest-DBE interface*, section 7, gives
+the full behaviour at the ports.
+
+7 Link protocol
+===============
+
+Both baseband streams use a valid and ready handshake on ``clk_bb``, with a word
+transferred on an edge at which both are high. The inbound stream
+(``bb_in_data[31:0]``) carries configuration packets, a 32-bit header with the
+operation, a tag and a register address, followed by one data word for a write.
+Only one request is in flight at a time, and ``bb_in_ready`` is low from the
+last word of a request until it has completed. The outbound stream
+(``bb_out_data[63:0]``) carries the sample groups, marked by ``bb_out_first``,
+and read responses, marked by ``bb_out_resp``, which are placed between groups.
+Once the block asserts ``bb_out_valid`` it holds the word until it is accepted,
+unless ``rst_bb_n`` is asserted.
+*Goldcrest-DBE interface* gives the packet and response formats and the
+latencies in section 3 and the register map in section 4. A sender must wait
+on ``bb_in_ready`` and on the response rather than count cycles, because each
+crossing of the link can add a cycle of its destination clock.
+
+8 Fifth channel
+===============
+
+The receiver die carries four modulators, and the block has five channels. The
+fifth channel (channel 4) has its own 72 modulator pins at the southern end of
+the west edge (``mod_code1[159:128]``, ``mod_code2[119:96]``,
+``mod_dither[39:32]`` and ``mod_level[39:32]``). Its 56 inputs must be tied to
+0 at the top so that no input floats, and its 16 outputs are left open.
+
+CHANNEL_ENABLE (address 0x0002) resets to 0x1F, with every channel enabled.
+After each ``clk_mod`` reset the die's controller should write 0x0F to it,
+which stops the gated clock of channel 4 and holds its filters and correlators.
+The channel's input registers, dither generator and capture path keep running,
+so ``mod_dither[39:32]`` keeps toggling. Its samples in the output stream are 0
+and keep their lanes, so the packing of the stream and its rate do not change.
+
+9 Scan
 ======
 
 The block has sixteen scan chains from ``scan_in[i]`` to ``scan_out[i]``,
@@ -74,3 +304,196 @@ balanced within 10%. Shift runs on ``clk_scan`` at 50 MHz with ``scan_mode`` and
 ``scan_en`` both 1. In functional mode both must be held at 0. The chains are
 stitched by location, so their order follows the layout and is read from the
 scan report of the flow.
+
+10 Views and their checks
+=========================
+
+Each view is checked by a make target of its own, listed in the table below.
+``make check-views`` runs the three checks, and ``make check-views-fault`` feeds
+each check a faulty input that it must reject: the LEF with ``clk_mod`` moved by
+10 um, the functional SDC with one pin name changed, the project's own
+functional SDC, which sources a helper, and the fast corner's Liberty view
+checked at the slow corner.
+
+=======================  ========================================================================
+Target                   Check
+=======================  ========================================================================
+``check-views-lef``      The LEF loads in the layout tool, and its outline, every pin's name,
+                         direction, layers and shapes, and an obstruction over the outline on
+                         every layer that the block routes on agree with the final DEF
+``check-views-liberty``  Each corner's view, with only that corner's libraries loaded, is timed
+                         inside a top of its own against the budgets of the functional hand-off
+                         SDC. Every port slack must agree with the full sign-off's at that corner
+                         within 20 ps
+``check-views-sdc``      Each hand-off SDC is read on the hand-off netlist in a plain session. It
+                         must source no script, define no command and name no object that the
+                         netlist lacks
+=======================  ========================================================================
+
+The Liberty check reads the sign-off's port slacks from its run folder
+(``SIGNOFF_TIMING``). The link budgets count from a register inside the block,
+which the view does not have, so the check moves them onto the clock at the
+port by the sign-off's mean ``clk_bb`` arrival, derated as the timer derates the
+clock path. Sign-off gives an input the slack of the endpoints at which it
+starts the worst path, which can be above the input's own worst slack, so an
+input fails only where the view is the more optimistic. The tolerance of 20 ps
+covers the interpolation of the view's tables. When the views of run 008 were
+written from the sign-off's own parasitics instead, every port slack agreed
+within 9 ps.
+
+The checks were run on views written from the final database of run 008
+(commit ``b63e0d3``). Their results are given in the table below.
+
+=============================  ==========================================================
+Check                          Result
+=============================  ==========================================================
+``check-views-lef``            Passed, 503 pins with 682 shapes, obstructions on Metal1
+                               to TopMetal2
+``check-views-sdc``            Passed for both modes
+``check-views-liberty``        Failed at every corner, worst difference 0.245 ns (slow),
+                               0.117 ns (typical) and 0.090 ns (fast), on the modulator
+                               outputs
+``check-views-fault``          Passed, each fault found
+=============================  ==========================================================
+
+The Liberty views fail because they read the flow's own extraction, which
+differs from the sign-off's by up to 0.25 ns on the port paths, at the typical
+corner too. Until the views read parasitics that agree with the sign-off's at
+each corner, their port slacks are estimates, and the die must keep a margin of
+0.25 ns on the block's ports or time the block from its netlist and SPEF.
+
+The views leave out the following:
+
+- The Liberty views model the functional mode only. Shift mode is timed from
+  the netlist, the SPEF and the shift-mode SDC.
+- The Liberty views leave out the path exceptions with ``-through`` or ``-to``,
+  so the bounds on the crossings and on ``scan_out`` are not in them.
+  They carry no internal power.
+- The SPEF is the one extraction of the flow's final stage, at nominal RC,
+  and not one per corner.
+- The hand-off SDCs are written by the flow's final stage. They keep the
+  flow's hold margins on the clock pins of the interface registers and the
+  SRAMs (0.10 and 0.15 ns against the constraints' 0.05 ns), which makes hold
+  in a flat timing of the block pessimistic. Their driving cells name the slow
+  corner's library, which must be loaded to read them.
+- The netlist has no supply connections and no fill cells.
+
+11 Modulator timing views
+=========================
+
+The receiver die times each modulator as a black box, ``smash_modulator``,
+whose Liberty views describe its digital interface as the block sees it.
+``make modulator-views`` writes them into ``build/die/views`` together with a
+die netlist of the block and four modulators and the names and numbers that
+the die constraints read. One generator holds every figure of this section.
+
+11.1 Pins
+---------
+
+The pins of one modulator are listed in the table below. Modulator c drives
+channel c of the block, with the bit order that *Goldcrest-DBE interface*
+gives in section 2.2.
+
+===========  =====  =====  ============================  ========================================
+Pin          Dir    Width  Block port                    Function
+===========  =====  =====  ============================  ========================================
+``clk_div``  out    1      ``clk_mod``, modulator 0      Divide-by-8 output, source of ``clk_mod``
+``code1``    out    32     ``mod_code1[32c+31:32c]``     First-stage codes, 4 bits per phase
+``code2``    out    24     ``mod_code2[24c+23:24c]``     Second-stage codes, 3 bits per phase
+``dither``   in     8      ``mod_dither[8c+7:8c]``       Dither, one bit per phase
+``level``    in     8      ``mod_level[8c+7:8c]``        Level word
+===========  =====  =====  ============================  ========================================
+
+``clk_div`` is modelled as the source of the clock, with no arc into it, so
+the die's SDC creates ``clk_mod`` on it, and every data arc is related to its
+rising edge. The divider output of modulator 0 drives the block's ``clk_mod``
+pin. The other dividers are left open, and each modulator launches and
+captures on its own divider's edge. The inputs are taken as 5 fF each.
+
+11.2 Wire allowance
+-------------------
+
+Every wire between a modulator and the block, ``clk_mod`` included, is allowed
+0.2 ns of delay and 15 fF of load. With the 5 fF of a modulator input, the
+block's outputs then drive the 20 fF that they were built for. The allowance
+also bounds how far the edge at the block's ``clk_mod`` pin may trail the
+divider edge of any modulator, so it is counted once on the data wire and once
+on the clock. The die must route and buffer these wires within it and deliver
+at the block's pins a slew no slower than the transition given in section 11.3.
+
+11.3 Arcs and corners
+---------------------
+
+The arcs follow from the budgets of section 5 and the allowance W, as the table
+below shows. Each value holds at the modulator's pins against its own divider
+edge.
+
+=================================  ===============  ======  ==================================
+Arc                                Timing type      Value   Derivation
+=================================  ===============  ======  ==================================
+``clk_div`` to codes, late view    rising_edge      2.2 ns  2.4 ns valid at the block, less W
+``clk_div`` to codes, early view   rising_edge      0.7 ns  0.5 ns hold at the block, plus W
+Setup of ``dither`` and ``level``  setup_rising     2.0 ns  2.4 ns output delay, less 2W
+Hold of ``dither`` and ``level``   hold_rising      0.4 ns  Modulator hold requirement
+=================================  ===============  ======  ==================================
+
+A Liberty arc carries one delay, so each corner has a late view
+(``smash_modulator_CORNER_max.lib``) and an early view
+(``smash_modulator_CORNER_min.lib``), which are read with ``read_liberty -max``
+and ``read_liberty -min``. The arcs are the same at every corner because the
+budgets are. Only the operating point and the output transition change, as
+listed in the table below. The transition is that of the kit's
+``sg13g2_buf_2`` into 20 fF, rounded up, which is the driver that the block's
+constraints assume on its modulator inputs. ``clk_div`` has no arc, so the die
+timing gives it the same slew. OpenSTA warns that the arcs start at an output
+pin and reads them as written.
+
+=========  =======  ===========  ==========
+Corner     Voltage  Temperature  Transition
+=========  =======  ===========  ==========
+slow       1.08 V   125 C        0.09 ns
+typical    1.20 V   25 C         0.06 ns
+fast       1.32 V   -40 C        0.04 ns
+=========  =======  ===========  ==========
+
+11.4 Die timing check
+---------------------
+
+``make die-check`` times the die netlist at each corner in a session of its own,
+with that corner's libraries and the block's routed netlist and SPEF. Its
+constraints create ``clk_mod`` on every divider output and ``clk_bb`` on the
+die's port, keep the block's uncertainties and derates, and give the baseband
+ports the block's own budgets against the mean ``clk_bb`` arrival. The views
+and the allowance are not derated. The fifth channel's code inputs are tied to
+0 and its outputs are left open, as section 8 asks. For each corner and
+direction the check reports two slacks:
+
+- The path slack is that of the worst die path through the routed block, with
+  the allowance on every wire.
+- The budget slack sets the views' arcs and the allowance against the budgets
+  at the block's pins. It is 0 when the views are exact.
+
+It fails when either slack is negative, or when any of the 224 modulator
+outputs or 64 inputs has no timed path. ``make die-check-fault`` reads views
+whose late arcs are 0.3 ns later than the budget allows and must see the check
+fail.
+
+The path slacks on the layout of run 008 (commit ``b63e0d3``) are given in the
+table below as setup and hold. Every budget slack was 0.000 ns. In the fault
+case the typical corner gave a budget slack of -0.300 ns on the codes' setup,
+while their path slack stayed at +2.544 ns, because the block has margin that
+its budget does not promise.
+
+==================  ================  ================  ================
+Direction           Slow              Typical           Fast
+==================  ================  ================  ================
+Modulator to block  +2.039 / +0.140   +2.844 / +0.206   +3.273 / +0.260
+Block to modulator  +0.501 / +2.190   +1.782 / +1.228   +2.517 / +0.683
+==================  ================  ================  ================
+
+These slacks rest on the flow's own extraction of run 008, with one SPEF for
+every corner, and not on the sign-off's. The hold slack of the codes at the
+slow corner is 0.09 ns below the block's own check of the same pin, because
+the block's constraints add the delay of their driving cell to the 0.5 ns
+input hold, while the views hold the codes exactly 0.5 ns after the edge at the
+pin.
