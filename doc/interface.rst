@@ -167,8 +167,9 @@ sample groups, never inside one (section 5.3).
 -----------
 
 The link latencies are given in the table below in ``clk_bb`` cycles, with
-``bb_out_ready`` held high. They were measured in RTL simulation at N = 5,
-150 MHz and 100 MHz, over 300 requests and 40 resets of each domain. Each request or flush
+``bb_out_ready`` held high. The request rows were measured in RTL simulation
+at N = 5, 150 MHz and 100 MHz, over the 497 writes and 1,466 reads of the
+testbench's twelve runs, and the reset rows over 40 resets of each domain. Each request or flush
 passes four synchronizer crossings, and in silicon each crossing can add one
 cycle of its destination clock, so a sender should wait on ``bb_in_ready`` and
 on the response rather than count cycles.
@@ -177,11 +178,17 @@ on the response rather than count cycles.
 Interval                                       Measured     Note
 =============================================  ===========  ========================================
 Write data word accepted to ``bb_in_ready``    9
-Read header accepted to response presented     7 to 12      Includes the wait for a group boundary
-Read header accepted to ``bb_in_ready``        9 to 13      Response accepted at once
+Read header accepted to response presented     8 to 13      Includes the wait for a group boundary,
+                                                            22 for one read in the capture run
+Read header accepted to ``bb_in_ready``        10 to 14     Response accepted at once, 23 for that
+                                                            read
+Read response accepted to ``bb_in_ready``      0 to 1       0 when it rises at the accepting edge
 ``rst_bb_n`` rising to ``bb_in_ready``         10
 ``rst_mod_n`` rising to ``bb_in_ready``        10
 =============================================  ===========  ========================================
+
+In simulation with these clocks the write row and the read response row hold
+for every request that no reset interrupts, also while ``bb_out_ready`` toggles.
 
 4 Registers
 ===========

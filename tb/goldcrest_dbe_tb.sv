@@ -760,6 +760,22 @@ module goldcrest_dbe_tb;
   int          read_status = 0;
   bit          stale_response_allowed = 0;
 
+  // Request completion in clk_bb edges, as simulated with the nominal clocks
+  localparam int WRITE_READY_EDGES = 9;
+  localparam int READ_READY_EDGES  = 1;
+
+  bit          packet_data_next = 0;
+  bit          request_reset_seen = 0;
+  int          write_ready_due = 0;
+  int          read_ready_due = 0;
+
+  // A reset ends the request in flight, so its completion is not timed
+  always @(negedge rst_mod_n or negedge rst_bb_n) begin
+    request_reset_seen = 1'b1;
+    write_ready_due = 0;
+    read_ready_due = 0;
+  end
+
   int          zero_run [N];
   int          longest_zero_run [N];
 
@@ -938,6 +954,7 @@ module goldcrest_dbe_tb;
       fail($sformatf("read response %h with status %0d carries data", word, status));
     read_answered = 1'b1;
     read_waiting = 1'b0;
+    if (!request_reset_seen) read_ready_due = bb_negedges + READ_READY_EDGES + 1;
     read_data = word[31:0];
     read_status = status;
   endfunction
@@ -974,6 +991,31 @@ module goldcrest_dbe_tb;
   int          words_taken = 0;
   event        bb_tick;
 
+  function automatic void check_completion();
+    if (write_ready_due != 0) begin
+      if (bb_negedges < write_ready_due && bb_in_ready === 1'b1) begin
+        fail($sformatf("bb_in_ready rose %0d clk_bb cycles after a write data word, not %0d",
+                       WRITE_READY_EDGES - (write_ready_due - bb_negedges),
+                       WRITE_READY_EDGES));
+        write_ready_due = 0;
+      end else if (bb_negedges == write_ready_due) begin
+        if (bb_in_ready !== 1'b1)
+          fail($sformatf("bb_in_ready still low %0d clk_bb cycles after a write data word",
+                         WRITE_READY_EDGES));
+        write_ready_due = 0;
+      end
+    end
+    if (read_ready_due != 0) begin
+      if (bb_in_ready === 1'b1) begin
+        read_ready_due = 0;
+      end else if (bb_negedges >= read_ready_due) begin
+        fail($sformatf("bb_in_ready low for more than %0d clk_bb cycle after the read response",
+                       READ_READY_EDGES));
+        read_ready_due = 0;
+      end
+    end
+  endfunction
+
   function automatic void inbound_flush();
     if (inbound_taken) inbound_accepts++;
     inbound_queue.delete();
@@ -1002,8 +1044,11 @@ module goldcrest_dbe_tb;
         fail("bb_in_ready still high after the last word of a request");
     end
 
+    check_completion();
+
     // Resets
     if (!rst_bb_n) begin
+      packet_data_next = 1'b0;
       bb_reset_negedges++;
       bb_since_release = 0;
       held = 1'b0;
@@ -1091,6 +1136,15 @@ module goldcrest_dbe_tb;
       end
     end
     inbound_taken = bb_in_valid && bb_in_ready === 1'b1;
+    if (inbound_taken) begin
+      if (packet_data_next) begin
+        if (!request_reset_seen) write_ready_due = bb_negedges + WRITE_READY_EDGES + 1;
+        packet_data_next = 1'b0;
+      end else begin
+        request_reset_seen = 1'b0;
+        packet_data_next = bb_in_data[31:30] == OP_WRITE;
+      end
+    end
     ->bb_tick;
   end
 
