@@ -462,7 +462,7 @@ SIGNOFF_FLAGS   ?=
 signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES)
 
 .PHONY: signoff ci ci-steps ci-model ci-function ci-place ci-floorplan ci-early ci-flow ci-layout ci-eco \
-        ci-equiv ci-simulation ci-checks ci-faults ci-views ci-die
+        ci-netlist ci-equiv ci-simulation ci-checks ci-faults ci-views ci-die
 
 # The whole sign-off, after every result and own check that it does not
 # make itself. The view checks compare with its port slacks, so they follow.
@@ -517,16 +517,20 @@ ci-layout: ci-flow
 ci-eco: ci-flow
 	@$(call timed,eco,$(MAKE) eco-rerun)
 
-ci-equiv: ci-flow
+# The netlist of the layout is exported once, ahead of the steps that read it.
+ci-netlist: ci-flow
+	@$(call timed,netlist,$(MAKE) $(LAYOUT_NETLIST))
+
+ci-equiv: ci-netlist
 	@$(call timed,equivalence,$(MAKE) equiv)
 
-ci-simulation: ci-flow
+ci-simulation: ci-netlist
 	@$(call timed,simulation,$(MAKE) scan-sim four-state)
 
 ci-checks: ci-flow
 	@$(call timed,checks,$(MAKE) check-hold check-clocks sram-slack)
 
-ci-faults: ci-flow
+ci-faults: ci-equiv ci-simulation
 	@$(call timed,faults,$(MAKE) check-faults check-hold-fault check-clocks-fault)
 
 ci-views: ci-layout
