@@ -2,16 +2,16 @@ name,figure,value
 goldcrest_dbe,bench_channel_msps,75.0075
 goldcrest_dbe,bench_steady_end_ns,222404
 goldcrest_dbe,bench_steady_start_ns,22424.4
-goldcrest_dbe,cell_area_um2,2.01789e+06
+goldcrest_dbe,cell_area_um2,2.00787e+06
 goldcrest_dbe,core_area_um2,4.56205e+06
 goldcrest_dbe,die_area_um2,4.73286e+06
-goldcrest_dbe,excepted_endpoints,394
+goldcrest_dbe,excepted_endpoints,390
 goldcrest_dbe,exceptions,16
-goldcrest_dbe,hold_slack_ns,0.026753
+goldcrest_dbe,hold_slack_ns,0.021311
 goldcrest_dbe,max_delays_ns,6.666
 goldcrest_dbe,period_ns,6.666
-goldcrest_dbe,power_mw,219.291
-goldcrest_dbe,setup_slack_ns,0.293474
+goldcrest_dbe,power_mw,219.006
+goldcrest_dbe,setup_slack_ns,0.305027
 goldcrest_dbe,synth_cells,108320
-goldcrest_dbe,timed_endpoints,76669
-goldcrest_dbe,wire_length_um,5.54996e+06
+goldcrest_dbe,timed_endpoints,76667
+goldcrest_dbe,wire_length_um,5.51715e+06
