@@ -9,8 +9,8 @@ Goldcrest-DBE is delivered as one hard block, ``goldcrest_dbe``, with five
 channels, an outline of 2,664.00 x 1,776.60 um and the supplies VDD and VSS.
 The receiver die places it between the modulators on its west side and the
 baseband fabric on its east side. The figures of these notes come from the
-layout of run 008 (commit ``b63e0d3``) and its full sign-off, and are refreshed
-when the layout changes.
+layout of run 012 (flow of commit ``4db3cad``, RTL of commit ``1b57e7b``) and
+its full sign-off, and are refreshed when the layout changes.
 
 The hand-off views are built from the final database by ``make views`` into
 ``build/goldcrest_dbe/views``. They are listed in the table below.
@@ -23,7 +23,7 @@ File                        Use                                         Make tar
 ``goldcrest_dbe_*.lib``     Timing view at the slow, typical and fast   ``liberty``
                             corners, functional mode
 ``goldcrest_dbe.v``         Routed netlist with scan, without fill      ``netlist``
-``goldcrest_dbe.spef``      Parasitics of the routed block              ``spef``
+``goldcrest_dbe_*.spef``    Parasitics of the routed block per corner   ``spef``
 ``goldcrest_dbe_*.sdc``     Constraints of the ``func`` and ``shift``   ``sdc``
                             modes
 ``goldcrest_dbe_pins.rst``  Pin and supply tables of sections 2 and 4   ``views``
@@ -35,8 +35,8 @@ libraries loaded, from the functional constraints without their
 driving cell of every input, the clock ports' included, into its arcs. That copy
 of the constraints is made by ``make`` at build time. Each corner reads the
 parasitics named by the make variable ``VIEW_SPEF_slow``, ``VIEW_SPEF_typical``
-or ``VIEW_SPEF_fast``, all of which name the one extraction of the final stage
-by default.
+or ``VIEW_SPEF_fast``, by default the final stage's copy of the extraction
+with that corner's capacitance.
 
 2 Pins and edges
 ================
@@ -50,7 +50,7 @@ signal pin is a Metal3 shape of 0.72 x 0.20 um at the west and east edges and a
 Metal2 shape of 0.20 x 0.72 um at the south edge, each reaching 0.72 um into the
 block from the outline.
 
-The pins of run 008 are summarized by edge and bus in the table below, which
+The pins of run 012 are summarized by edge and bus in the table below, which
 ``scripts/pin_table.py`` generates from the final DEF (``make views`` writes it
 as ``goldcrest_dbe_pins.rst``). Positions are the pin centres along the edge,
 from the block's south-west corner.
@@ -118,22 +118,22 @@ Clock            Period       Entry pin                                 Layer
 ===============  ===========  ========================================  =========
 
 The insertion delay from the pin to the registers and the skew between them are
-given in the table below for the layout of run 008, as ``make check-clocks``
-reported them with extracted parasitics. The modulator interface registers of
-``clk_mod`` form an early group that is clocked about 0.43 ns ahead of the main
-group at the slow corner, so the ``clk_mod`` skew includes that offset. The mean
-arrival is the reference of the port budgets in section 5, as the full sign-off
-of run 008 found it.
+given in the table below for the layout of run 012, as ``make check-clocks``
+reported them with extracted parasitics, one corner a scene. The modulator
+interface registers of ``clk_mod`` form an early group that is clocked about
+0.46 ns ahead of the main group at the slow corner, so the ``clk_mod`` skew
+includes that offset. The mean arrival is the reference of the port budgets in
+section 5, as the full sign-off of run 012 found it.
 
 ======================  ===========  ===========  ===========
 Figure                  Slow         Typical      Fast
 ======================  ===========  ===========  ===========
-clk_mod insertion       2.324 ns     1.530 ns     1.074 ns
-clk_mod skew            0.524 ns     0.364 ns     0.284 ns
-clk_bb insertion        1.052 ns     0.669 ns     0.457 ns
-clk_bb skew             0.117 ns     0.081 ns     0.060 ns
-clk_bb mean arrival     1.031 ns     0.656 ns     0.447 ns
-clk_scan mean arrival   3.172 ns     2.002 ns     1.339 ns
+clk_mod insertion       2.525 ns     1.686 ns     1.202 ns
+clk_mod skew            0.582 ns     0.452 ns     0.364 ns
+clk_bb insertion        1.112 ns     0.722 ns     0.503 ns
+clk_bb skew             0.140 ns     0.105 ns     0.082 ns
+clk_bb mean arrival     1.033 ns     0.657 ns     0.448 ns
+clk_scan mean arrival   3.188 ns     2.010 ns     1.345 ns
 ======================  ===========  ===========  ===========
 
 The Liberty views carry the insertion of each tree as the arcs
@@ -145,7 +145,7 @@ that balances its own tree against the block can read it there.
 
 VDD and VSS are the only supplies, and both SRAM supplies (``VDD!`` and
 ``VDDARRAY!``) join VDD inside the block. The supply pins are the block's core
-ring and its top straps on TopMetal1 and TopMetal2. The pin shapes of run 008
+ring and its top straps on TopMetal1 and TopMetal2. The pin shapes of run 012
 are given in the table below, generated with the signal pins of section 2.
 Positions are strap centres, x for vertical and y for horizontal shapes.
 
@@ -177,7 +177,7 @@ The specification's limit of 3% static IR drop per rail covers the whole path
 from the die's supply pads to every cell, so the drops of the die grid and of
 the block add. The block's share is 0.5% of the supply on each rail, which
 leaves 2.5% to the die grid up to the block's TopMetal2 straps. The full
-sign-off of run 008 computed 0.15% on VDD and 0.10% on VSS for the block, with
+sign-off of run 012 computed 0.153% on VDD and 0.104% on VSS for the block, with
 ideal supplies on all 36 VDD and 37 VSS TopMetal2 pin shapes. The die must feed
 every one of these straps, because a strap left unfed raises the block's own
 drop above that figure.
@@ -204,8 +204,11 @@ Ports                          Budget        Reference              Left to the 
                                              arrival (section 3)
 =============================  ============  =====================  ==================================
 
-The modulator interface is timed against the clock at the block's own
-``clk_mod`` pin, because the modulators launch and capture on the divider's
+The block's functional constraints set the minimum input delay of the codes to
+0.4 ns, because the timer adds the delay of the port's driving cell (up to
+0.09 ns at the slow corner) to it, so the codes are timed as held 0.5 ns after
+the edge at the pin. The modulator interface is timed against the clock at the
+block's own ``clk_mod`` pin, because the modulators launch and capture on the divider's
 edge. The die must route ``clk_mod`` and the modulator signals so that the
 divider's edge reaches the modulators and the block's pin together. Any delay of
 the edge at the block's pin behind its arrival at a modulator moves the phase
@@ -216,17 +219,16 @@ die's clock tree must deliver ``clk_bb`` to the baseband fabric's registers at
 that same time, which the Liberty views give as the clock tree path of
 ``clk_bb``.
 
-The worst port slacks that the full sign-off of run 008 found against these
-budgets are given in the table below, as setup and hold in each column. The
-modulator outputs at the slow corner hold the block's worst setup slack.
+The worst port slacks that the full sign-off of run 012 found against these
+budgets are given in the table below, as setup and hold in each column.
 
 =============================  ================  ================  ================
 Ports                          Slow              Typical           Fast
 =============================  ================  ================  ================
-``mod_code1``, ``mod_code2``   +2.101 / +0.124   +2.893 / +0.157   +3.313 / +0.204
-``mod_dither``, ``mod_level``  +0.293 / +2.328   +1.693 / +1.301   +2.477 / +0.715
-``bb_*`` inputs                +2.536 / +0.530   +3.570 / +0.311   +4.141 / +0.192
-``bb_*`` outputs               +3.051 / +0.999   +3.720 / +0.572   +4.096 / +0.349
+``mod_code1``, ``mod_code2``   +3.360 / +0.050   +3.712 / +0.099   +3.850 / +0.124
+``mod_dither``, ``mod_level``  +0.337 / +2.298   +1.760 / +1.294   +2.561 / +0.719
+``bb_*`` inputs                +2.532 / +0.500   +3.569 / +0.289   +4.143 / +0.175
+``bb_*`` outputs               +3.092 / +1.061   +3.744 / +0.615   +4.108 / +0.373
 =============================  ================  ================  ================
 
 In shift mode every port is timed against the mean arrival of ``clk_scan`` with
@@ -337,30 +339,22 @@ port by the sign-off's mean ``clk_bb`` arrival, derated as the timer derates the
 clock path. Sign-off gives an input the slack of the endpoints at which it
 starts the worst path, which can be above the input's own worst slack, so an
 input fails only where the view is the more optimistic. The tolerance of 20 ps
-covers the interpolation of the view's tables. When the views of run 008 were
-written from the sign-off's own parasitics instead, every port slack agreed
-within 9 ps.
+covers the interpolation of the view's tables.
 
-The checks were run on views written from the final database of run 008
-(commit ``b63e0d3``). Their results are given in the table below.
+The checks were run on views written from the final database of run 012
+(commit ``4db3cad``), against the port slacks of its full sign-off. Their
+results are given in the table below.
 
 =============================  ==========================================================
 Check                          Result
 =============================  ==========================================================
 ``check-views-lef``            Passed, 503 pins with 682 shapes, obstructions on Metal1
                                to TopMetal2
-``check-views-sdc``            Passed for both modes
-``check-views-liberty``        Failed at every corner, worst difference 0.245 ns (slow),
-                               0.117 ns (typical) and 0.090 ns (fast), on the modulator
-                               outputs
+``check-views-sdc``            Passed for both modes, every object in the netlist
+``check-views-liberty``        Passed at every corner, 884 to 889 port paths compared,
+                               none beyond 20 ps
 ``check-views-fault``          Passed, each fault found
 =============================  ==========================================================
-
-The Liberty views fail because they read the flow's own extraction, which
-differs from the sign-off's by up to 0.25 ns on the port paths, at the typical
-corner too. Until the views read parasitics that agree with the sign-off's at
-each corner, their port slacks are estimates, and the die must keep a margin of
-0.25 ns on the block's ports or time the block from its netlist and SPEF.
 
 The views leave out the following:
 
@@ -369,13 +363,12 @@ The views leave out the following:
 - The Liberty views leave out the path exceptions with ``-through`` or ``-to``,
   so the bounds on the crossings and on ``scan_out`` are not in them.
   They carry no internal power.
-- The SPEF is the one extraction of the flow's final stage, at nominal RC,
-  and not one per corner.
-- The hand-off SDCs are written by the flow's final stage. They keep the
-  flow's hold margins on the clock pins of the interface registers and the
-  SRAMs (0.10 and 0.15 ns against the constraints' 0.05 ns), which makes hold
-  in a flat timing of the block pessimistic. Their driving cells name the slow
-  corner's library, which must be loaded to read them.
+- The SPEF files are the one extraction of the final layout with the
+  capacitance scaled to each corner (1.12, 1.00 and 0.88), as the sign-off
+  reads it. Coupling is grounded.
+- The hand-off SDCs are written by the flow's final stage from the
+  constraints as committed. Their driving cells name the slow corner's
+  library, which must be loaded to read them.
 - The netlist has no supply connections and no fill cells.
 
 11 Modulator timing views
@@ -478,22 +471,22 @@ outputs or 64 inputs has no timed path. ``make die-check-fault`` reads views
 whose late arcs are 0.3 ns later than the budget allows and must see the check
 fail.
 
-The path slacks on the layout of run 008 (commit ``b63e0d3``) are given in the
+The path slacks on the layout of run 012 (commit ``4db3cad``) are given in the
 table below as setup and hold. Every budget slack was 0.000 ns. In the fault
 case the typical corner gave a budget slack of -0.300 ns on the codes' setup,
-while their path slack stayed at +2.544 ns, because the block has margin that
-its budget does not promise.
+while their path slack stayed positive, because the block has margin that its
+budget does not promise.
 
 ==================  ================  ================  ================
 Direction           Slow              Typical           Fast
 ==================  ================  ================  ================
-Modulator to block  +2.039 / +0.140   +2.844 / +0.206   +3.273 / +0.260
-Block to modulator  +0.501 / +2.190   +1.782 / +1.228   +2.517 / +0.683
+Modulator to block  +3.383 / +0.128   +3.709 / +0.186   +3.848 / +0.220
+Block to modulator  +0.371 / +2.308   +1.782 / +1.294   +2.572 / +0.716
 ==================  ================  ================  ================
 
-These slacks rest on the flow's own extraction of run 008, with one SPEF for
-every corner, and not on the sign-off's. The hold slack of the codes at the
-slow corner is 0.09 ns below the block's own check of the same pin, because
-the block's constraints add the delay of their driving cell to the 0.5 ns
-input hold, while the views hold the codes exactly 0.5 ns after the edge at the
-pin.
+These slacks rest on the flow's extraction of the final layout, scaled to each
+corner as the sign-off scales it. On run 011 the check failed by 0.028 ns of
+code hold at the slow corner, because the block's constraints then added the
+delay of their driving cell to a minimum input delay of 0.5 ns, while the views
+hold the codes exactly 0.5 ns after the edge at the pin. The constraints now
+give 0.4 ns (section 5).

@@ -689,22 +689,22 @@ class on every routed database.
 10.1 Measured hold cells
 ------------------------
 
-The hold report of run 011 (commit of the flow that added the ECO stage, RTL
-``1b57e7b``) counts 1,749 hold cells of 24,308 um2, 1.21% of the standard-cell
-area, against the estimates as listed in the table below. A cell that serves
-endpoints of several classes is counted in the first of them.
+The hold report of run 012 (flow of commit ``4db3cad``, RTL ``1b57e7b``) counts
+1,759 hold cells of 24,728 um2, 1.23% of the standard-cell area, against the
+estimates as listed in the table below. A cell that serves endpoints of several
+classes is counted in the first of them.
 
-==================================  =========  ==========  ========  =========
-Pin class                           Cells      Area (um2)  Share     Estimate
-==================================  =========  ==========  ========  =========
-Modulator inputs                    698        10,841      0.54%     0.73%
-Early group to main group           200        2,522       0.13%     none
-SRAM inputs                         569        7,464       0.37%     0.26%
-Shift paths along the chains        151        1,760       0.09%     small
-``clk_mod`` and ``clk_bb`` crossings 66        905         0.04%     none
-Other (baseband ports in shift)     65         815         0.04%     none
-Total                               1,749      24,308      1.21%     1.1%
-==================================  =========  ==========  ========  =========
+====================================  =========  ==========  ========  =========
+Pin class                             Cells      Area (um2)  Share     Estimate
+====================================  =========  ==========  ========  =========
+Modulator inputs                      709        11,258      0.56%     0.73%
+Early group to main group             198        2,508       0.12%     none
+SRAM inputs                           568        7,457       0.37%     0.26%
+Shift paths along the chains          150        1,753       0.09%     small
+``clk_mod`` and ``clk_bb`` crossings  66         905         0.05%     none
+Other (baseband ports in shift)       68         847         0.04%     none
+Total                                 1,759      24,728      1.23%     1.1%
+====================================  =========  ==========  ========  =========
 
 The SRAM inputs exceed their estimate because the early clock gains less than
 the planned 0.4 ns once derates and common-path pessimism are counted (a median
@@ -717,8 +717,8 @@ fast one). Both corners bind, so the estimate is corrected to the measured
 and were not estimated. The shift paths, the crossings between the trees and
 the baseband ports in shift mode come from the ``clk_bb`` tree arriving 0.24 to
 0.50 ns before ``clk_mod`` under ``clk_scan``, and from chain hops between
-neighbouring flops on different clock leaves. Together they take 0.17%. The
-total of 1.21% leaves 0.79% of the cell area to the 2% limit.
+neighbouring flops on different clock leaves. Together they take 0.18%. The
+total of 1.23% leaves 0.77% of the cell area to the 2% limit.
 
 Up to run 008 the hold cells took 1.78%. Three changes of the flow removed the
 excess: the registers driven by the early group lost their extra 0.05 ns of
@@ -755,10 +755,13 @@ hold margin of 0.01 ns therefore covers only the rounding of repair. Setup needs
 none.
 
 The hold margin of 0.04 ns at the clock trees and global routing covers what
-detailed routing changes. In run 011 the worst fast-corner hold fell from
-+0.048 ns on global-route estimates to -0.006 ns on the extracted wires, and
-the ECO mended the ends below its margin with 43 changed cells. A smaller
+detailed routing changes. In run 012 the worst fast-corner hold fell from
++0.047 ns on global-route estimates to -0.025 ns on the extracted wires, and
+the ECO mended the ends below its margin with 52 changed cells. A smaller
 margin moves more of the repair into the ECO, where each cell costs routing.
+After the ECO of run 012 the flow's worst setup and hold in each mode and at
+each corner lay within 8 ps of the sign-off's on the same layout
+(``runs/009_eco_and_margins.rst``).
 
 11 Power grid
 =============

@@ -80,3 +80,29 @@ shift, fast     hold        -0.025, 14           +0.021, 0
 
 Slew, capacitance and fanout had no violation before or after. A second ECO on
 the result changed nothing (``make eco-rerun``).
+
+Flow against sign-off
+=====================
+
+The flow's worst slack after the ECO of run 012 (``make eco-reports``, one
+session a mode) and the full sign-off's on the same layout are compared in the
+table below, in ns as setup and hold. They agree within 8 ps in every mode and
+at every corner.
+
+==============  ===================  ===================  ==============
+Mode, corner    Flow                 Sign-off             Largest gap
+==============  ===================  ===================  ==============
+func, slow      +0.304 / +0.055      +0.305 / +0.050      0.005
+func, typical   +1.767 / +0.105      +1.760 / +0.099      0.007
+func, fast      +2.564 / +0.021      +2.561 / +0.021      0.003
+shift, slow     +8.218 / +0.223      +8.213 / +0.223      0.005
+shift, typical  +8.847 / +0.085      +8.839 / +0.084      0.008
+shift, fast     +9.202 / +0.021      +9.198 / +0.021      0.004
+==============  ===================  ===================  ==============
+
+The full sign-off of run 012 (``signoff run --record``, commit ``4db3cad``)
+passed every check and wrote the main figures into ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS goldcrest_dbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
