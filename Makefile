@@ -495,8 +495,13 @@ ci-steps: ci-model ci-function ci-floorplan ci-early ci-layout ci-eco ci-equiv c
 ci-model:
 	@$(call timed,model,python3 model/check.py --quick)
 
+# The lists of checks are variables, because a comma would split the
+# arguments of timed.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+LAYOUT_CHECKS   := constrained,sdc,exceptions,macros,grid,routing,slack
+
 ci-function:
-	@$(call timed,function,$(signoff_run) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function)
+	@$(call timed,function,$(signoff_run) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function)
 
 ci-place:
 	@$(call timed,placement,$(MAKE) place)
@@ -511,8 +516,7 @@ ci-flow: ci-place
 	@$(call timed,flow,$(MAKE) gds eco-reports)
 
 ci-layout: ci-flow
-	@$(call timed,layout,$(signoff_run) --only constrained,sdc,exceptions,macros,grid,routing,slack \
-	    --out $(SIGNOFF_OUT)/layout)
+	@$(call timed,layout,$(signoff_run) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout)
 
 ci-eco: ci-flow
 	@$(call timed,eco,$(MAKE) eco-rerun)
