@@ -218,18 +218,18 @@ $(ECO_DB) $(ECO_DEF) &: $(ROUTED_DB) $(ROUTED_SPEF) $(call src,flow/eco.tcl) $(c
 $(ECO_SPEF): $(ECO_DEF) $(call src,flow/extract.tcl)
 	$(call extract,$<,$@,$(@D)/extract.log)
 
-# Violations before and after the ECO, one session a mode, in
-# eco/before/timing_MODE.rpt and eco/after/timing_MODE.rpt
-ECO_REPORTS     := $(foreach when,before after,$(foreach mode,func shift,$(BUILD)/eco/$(when)/timing_$(mode).rpt))
+# Violations before and after the ECO, one session a mode, each in a folder
+# of its own, such as eco/before/func/timing_func.rpt
+ECO_REPORTS     := $(foreach when,before after,$(foreach mode,func shift,$(BUILD)/eco/$(when)/$(mode)/timing_$(mode).rpt))
 report_timing = mkdir -p $(dir $(4)); IN_DB=$(1) SPEF=$(2) MODE=$(3) NAME=timing REPORT_DIR=$(dir $(4)) \
     $(call layout,flow/report_timing.tcl,$(dir $(4))timing_$(3).log)
 TIMING_INPUTS   := flow/report_timing.tcl flow/reports.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SETTINGS)
 
-$(BUILD)/eco/before/timing_%.rpt: $(ROUTED_DB) $(ROUTED_SPEF) $(call src,$(TIMING_INPUTS))
-	$(call report_timing,$(ROUTED_DB),$(ROUTED_SPEF),$*,$@)
+$(BUILD)/eco/before/%.rpt: $(ROUTED_DB) $(ROUTED_SPEF) $(call src,$(TIMING_INPUTS))
+	$(call report_timing,$(ROUTED_DB),$(ROUTED_SPEF),$(*D),$@)
 
-$(BUILD)/eco/after/timing_%.rpt: $(ECO_DB) $(ECO_SPEF) $(call src,$(TIMING_INPUTS))
-	$(call report_timing,$(ECO_DB),$(ECO_SPEF),$*,$@)
+$(BUILD)/eco/after/%.rpt: $(ECO_DB) $(ECO_SPEF) $(call src,$(TIMING_INPUTS))
+	$(call report_timing,$(ECO_DB),$(ECO_SPEF),$(*D),$@)
 
 eco-reports: $(ECO_REPORTS)
 	@for report in $(ECO_REPORTS); do echo "== $$report"; cat $$report; done

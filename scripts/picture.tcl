@@ -24,4 +24,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -width 1200 $::env(OUT_PNG)
+save_image -width 800 $::env(OUT_PNG)
