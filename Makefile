@@ -467,7 +467,7 @@ signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_
 # The whole sign-off, after every result and own check that it does not
 # make itself. The view checks compare with its port slacks, so they follow.
 signoff: gds eco-reports eco-rerun views check-floorplan equiv scan-sim four-state check-hold check-clocks \
-         sram-slack
+         sram-slack die-check die-check-fault
 	$(signoff_run) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)
 	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(DESIGN)/timing
 

@@ -23,13 +23,15 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 010    ccf1ce1    5          ECO         +0.217     0           +0.018     2      0          121,970     2,013,599
 011    ccf1ce1    5          ECO         +0.329     0           +0.022     2      0          121,216     2,014,904
 012    4db3cad    5          sign-off    +0.305     0           +0.021     2      0          121,232     2,007,875
+013    4a23517    5          release     +0.305     0           +0.021     2      0          121,232     2,007,875
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
 ``--record`` option from the full sign-off of run 012, and every full sign-off
 compares its main figures with it. The hold of runs 002 and 003 is with ideal
-clocks. The figures of runs 008
-and 012 are the sign-off's, at its RC corners, and those of runs 009 to 011 the
+clocks. Run 013 is the clean rebuild
+of run 012 with the release sign-off, and its layout equals run 012's. The
+figures of runs 008, 012 and 013 are the sign-off's, at its RC corners, and those of runs 009 to 011 the
 flow's after the ECO, on the same parasitics. Runs 009 to 011 were built from
 the working tree on the way to commit ``ccf1ce1`` and differ from it in margins
 only, as ``009_eco_and_margins.rst`` lists. Run 007 is the record of the mutant draws. Overflow counts gcell edges
