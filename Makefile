@@ -550,3 +550,25 @@ ci-die: ci-flow
 CHECK_DB        := $(FINAL_DB)
 
 include tools/check.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.1, the level-overload ECO on release 1.0's layout
+# ----------------------------------------------------------------------------
+
+# The released RTL, testbench and model stay as they are. The ECO's changes
+# are patches, applied to copies in the ECO's own build folder.
+ECO_DIR         := eco/level_overload
+ECO_BUILD       := build/$(DESIGN)_eco1
+ECO_SRC         := $(ECO_BUILD)/src
+ECO_PATCHES     := $(wildcard $(ECO_DIR)/*.patch)
+ECO_SOURCES     := $(ECO_SRC)/patched
+
+.PHONY: eco1-sources
+
+eco1-sources: $(ECO_SOURCES)
+
+$(ECO_SOURCES): $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@

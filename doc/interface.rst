@@ -201,22 +201,27 @@ domain. The map is given in the table below. Channel registers are repeated for
 every channel c from 0 to N-1 at base 0x0100 * (c + 1), so channel 0 starts at
 0x0100 and channel 4 at 0x0500.
 
-==============================  ==================  ============  ==============
-Address                         Name                Access        Reset value
-==============================  ==================  ============  ==============
-0x0000                          ID                  RO            0x4744_0N01
-0x0001                          SCRATCH             RW            0x0000_0000
-0x0002                          CHANNEL_ENABLE      RW            2^N - 1
-0x0003                          DROP_COUNT          RO, W clears  0x0000_0000
-0x0004                          CAPTURE_STATUS      RO            0x0000_0000
-0x0100 * (c+1) + 0x00           CAL_CTRL            RW            0x0000_0010
-0x0100 * (c+1) + 0x01           DELAY               RW            0x0000_0000
-0x0100 * (c+1) + 0x02           CAPTURE             W arms, R     0x0000_0000
-0x0100 * (c+1) + 0x08 + p       WEIGHT (p = 0..7)   RW            0x0000_0100
-0x8000 + 0x0400 * c + 2w + h    CAPTURE_DATA        RO            none
-==============================  ==================  ============  ==============
+==============================  ==================  ==============  ==============
+Address                         Name                Access          Reset value
+==============================  ==================  ==============  ==============
+0x0000                          ID                  RO              0x4744_0N02
+0x0001                          SCRATCH             RW              0x0000_0000
+0x0002                          CHANNEL_ENABLE      RW              2^N - 1
+0x0003                          DROP_COUNT          RO, W clears    0x0000_0000
+0x0004                          CAPTURE_STATUS      RO              0x0000_0000
+0x0005                          LEVEL_LIMIT         RW              0x0000_00FF
+0x0006                          OVERLOAD            RO, W1 clears   0x0000_0000
+0x0100 * (c+1) + 0x00           CAL_CTRL            RW              0x0000_0010
+0x0100 * (c+1) + 0x01           DELAY               RW              0x0000_0000
+0x0100 * (c+1) + 0x02           CAPTURE             W arms, R       0x0000_0000
+0x0100 * (c+1) + 0x08 + p       WEIGHT (p = 0..7)   RW              0x0000_0100
+0x8000 + 0x0400 * c + 2w + h    CAPTURE_DATA        RO              none
+==============================  ==================  ==============  ==============
 
-At N = 5 the ID register reads 0x4744_0501 and CHANNEL_ENABLE resets to 0x1F.
+At N = 5 the ID register reads 0x4744_0502 and CHANNEL_ENABLE resets to 0x1F.
+This document describes revision 0x02 (release 1.1). Release 1.0 is revision
+0x01, whose ID reads 0x4744_0501 at N = 5. It has no LEVEL_LIMIT or OVERLOAD,
+and 0x0005 and 0x0006 are unmapped there.
 
 Every other address is unmapped. This includes the channel offsets 0x03 to 0x07
 and 0x10 to 0xFF, the bases of channels N and above, and the capture addresses
@@ -235,12 +240,14 @@ Register            Bits      Field     Function
 ==================  ========  ========  ===================================================
 ID                  [31:16]   code      0x4744
 ID                  [15:8]    channels  N
-ID                  [7:0]     revision  0x01
+ID                  [7:0]     revision  0x02 (0x01 in release 1.0)
 SCRATCH             [31:0]    value     No effect on the block
 CHANNEL_ENABLE      [N-1:0]   enable    Bit c enables channel c (section 4.3)
 DROP_COUNT          [15:0]    count     Groups dropped on a full FIFO, saturates at 0xFFFF
 CAPTURE_STATUS      [N-1:0]   busy      Bit c is the busy bit of channel c
 CAPTURE_STATUS      [N+7:8]   done      Bit 8 + c is the done bit of channel c
+LEVEL_LIMIT         [7:0]     limit     Level word that sets an overload flag (section 4.5)
+OVERLOAD            [N-1:0]   overload  Flag of channel c in bit c, a write of 1 clears it
 CAL_CTRL            [0]       enable    Calibration runs
 CAL_CTRL            [1]       freeze    Weights are held, periods still run
 CAL_CTRL            [7:4]     step      Weight step, 0 to 15, reset value 1
@@ -283,6 +290,43 @@ counting s[n]. Before that its output is 0. A write of DELAY takes effect from
 the next sample written, and the count restarts there even when the value
 written is the old one. If that sample is s[n0], outputs n0 to n0 + d - 1 are 0
 and output n0 + d onward is s[n - d].
+
+4.5 Level overload
+------------------
+
+Each channel has an overload flag in OVERLOAD. Bit c is set when channel c is
+enabled in CHANNEL_ENABLE and presents on ``mod_level`` a level word equal to or
+above LEVEL_LIMIT. The bit then stays set until a write clears it. A write to
+OVERLOAD clears the bits written as 1 and leaves the others. With the reset
+value 0xFF only a full-scale word of 255 sets a flag, and a limit of 0 sets the
+flag of every enabled channel at every edge.
+
+A register write is applied at one ``clk_mod`` edge, written W below. The
+timing of the flags is given in the table below, with every edge a rising edge
+of ``clk_mod``.
+
+==========================================  ===================================================
+Event                                       Effect on OVERLOAD
+==========================================  ===================================================
+Level word presented after edge e           Compared at e + 1, and its bit reads 1 from then
+                                            on when the word is at or above the limit. The
+                                            latency is exactly one edge.
+LEVEL_LIMIT write applied at W              The word compared at W meets the old limit. Words
+                                            presented after W, compared from W + 1 on, meet
+                                            the new one.
+OVERLOAD write applied at W                 The bits written as 1 clear at W, except a bit
+                                            that its channel sets at W, which stays set.
+CHANNEL_ENABLE write applied at W           The new enables apply to the comparisons from
+                                            W + 1 on.
+==========================================  ===================================================
+
+The level word of CIC output k is presented after edge e(3 + k + 8)
+(Goldcrest-DBE specification, section 3.6), so a word at or above the limit
+reads in OVERLOAD from e(3 + k + 9). A
+disabled channel sets nothing, even while its held ``mod_level`` word is at or
+above the limit. When the channel is enabled again by a write applied at W, the
+held word is still presented until W + 1 and is compared there, so a held word
+at or above the limit sets the flag at W + 1, before any new word arrives.
 
 5 Sample stream
 ===============
@@ -474,6 +518,8 @@ DELAY written while samples flow           Takes effect from the next sample wri
 CHANNEL_ENABLE written while samples flow  Applies from the next cycle. Lanes never move (section 4.3).
 CAL_CTRL written during a period           Section 4.3. The accumulators are not cleared by the write.
 DROP_COUNT written in a cycle with a drop  The clear wins and that drop is not counted.
+OVERLOAD cleared in the cycle a flag sets  The set wins and the flag stays set (section 4.5).
+LEVEL_LIMIT written while levels flow      Applies from the edge after the write (section 4.5).
 Request in flight across either reset      Not completed, applied intact or not at all (section 7.3).
 FIFO full at a group's first word          The group is dropped whole (section 5.3).
 Read response and sample words             The response is sent only between groups (section 5.3).

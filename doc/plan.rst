@@ -13,7 +13,9 @@ two stages, aligns the channels in time and streams 16-bit samples at 75 MS/s
 per channel to baseband over a 64-bit link on ``clk_bb``. A background
 correlator per phase keeps the weights calibrated against a PRBS dither that
 the block sends back to the modulators, and an 8-bit level word per channel
-feeds the front end's gain control.
+feeds the front end's gain control. From revision 0x02 (release 1.1) the block
+also compares each level word with a programmable limit and keeps a sticky
+overload flag per channel. Revision 0x01 (release 1.0) has no flags.
 
 The block has five channels and is implemented flat as one level,
 ``goldcrest_dbe``, with twelve SRAM macros. The ports, registers, packets and the outcome of
@@ -208,6 +210,26 @@ every input (section 2), so the saturated case is unreachable and is kept only
 as a guard. The level word for CIC output k, whose last sample x[8k + 7] was
 captured at edge e(3 + k), is presented on ``mod_level`` after edge
 e(3 + k + 8). ``mod_level`` is 0 in reset.
+
+3.6.1 Overload flags
+~~~~~~~~~~~~~~~~~~~~
+
+In revision 0x02 each channel compares the word on ``mod_level``, taken from the
+output register itself, with the 8-bit LEVEL_LIMIT at every ``clk_mod`` edge.
+The flag register of channel c takes
+
+.. code-block:: text
+
+   flag_c = (flag_c & ~clear_c) | (enable_c & (lvl_c >= LEVEL_LIMIT))
+
+where clear_c is bit c of a write to OVERLOAD applied at that edge and enable_c
+is bit c of CHANNEL_ENABLE. A set therefore wins over a clear at the same edge.
+The word of CIC output k, presented after e(3 + k + 8), sets its flag at
+e(3 + k + 9), one edge later. A new LEVEL_LIMIT or CHANNEL_ENABLE applies to
+the comparisons from the edge after the one that applies its write. A disabled
+channel holds its word and sets nothing, and when it is enabled again its held
+word is compared at the first edge after the enabling write. The registers and
+their timing at the ports are given in the interface document, section 4.5.
 
 3.7 Half-band decimator
 -----------------------
