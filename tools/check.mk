@@ -6,7 +6,7 @@
 # MACROS, NETLIST and PLACED_DB from the Makefile, so it is included after them.
 
 CHECK_THREADS   ?= 4
-VERIF           := build/verif
+VERIF           ?= build/verif
 EQUIV_WALL      ?= 2400
 SIM_TIMEOUT     ?= 900
 
