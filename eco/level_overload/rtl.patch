@@ -1,3 +1,71 @@
+diff -ru a/rtl/dbe_channel.sv b/rtl/dbe_channel.sv
+--- a/rtl/dbe_channel.sv
++++ b/rtl/dbe_channel.sv
+@@ -13,6 +13,7 @@
+   input  logic [23:0] code2,
+   output logic [7:0]  dither,
+   output logic [7:0]  level,
++  output logic [7:0]  level_copy,
+   input  logic        enable,
+   input  logic        cal_enable,
+   input  logic        cal_freeze,
+@@ -126,10 +127,11 @@
+   );
+ 
+   dbe_level u_level (
+-    .clk     (clk),
+-    .rst_n   (rst_n),
+-    .cic_out (cic_out),
+-    .level   (level)
++    .clk        (clk),
++    .rst_n      (rst_n),
++    .cic_out    (cic_out),
++    .level      (level),
++    .level_copy (level_copy)
+   );
+ 
+   dbe_halfband u_halfband (
+diff -ru a/rtl/dbe_level.sv b/rtl/dbe_level.sv
+--- a/rtl/dbe_level.sv
++++ b/rtl/dbe_level.sv
+@@ -6,21 +6,33 @@
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic [27:0] cic_out,
+-  output logic [7:0]  level
++  output logic [7:0]  level,
++  output logic [7:0]  level_copy
+ );
+ 
+   logic [27:0] magnitude;
++  logic [7:0]  level_next;
+ 
+   assign magnitude = cic_out[27] ? -cic_out : cic_out;
+ 
+   // Bits 26 to 19, with the single overflow magnitude 2^27 read as full scale
++  assign level_next = magnitude[27] ? 8'hff : magnitude[26:19];
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       level <= '0;
+-    end else if (magnitude[27]) begin
+-      level <= 8'hff;
+     end else begin
+-      level <= magnitude[26:19];
++      level <= level_next;
++    end
++  end
++
++  // The overload comparators read a second register with the same word, so
++  // that their wires do not load the register that drives mod_level.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      level_copy <= '0;
++    end else begin
++      level_copy <= level_next;
+     end
+   end
+ 
 diff -ru a/rtl/dbe_registers.sv b/rtl/dbe_registers.sv
 --- a/rtl/dbe_registers.sv
 +++ b/rtl/dbe_registers.sv
@@ -8,7 +76,7 @@ diff -ru a/rtl/dbe_registers.sv b/rtl/dbe_registers.sv
 -  input  logic                        drop
 +  input  logic                        drop,
 +
-+  // Level words as presented on mod_level
++  // Copies of the level words on mod_level
 +  input  logic [8*NUM_CHANNELS-1:0]   level
  );
  
@@ -86,13 +154,29 @@ diff -ru a/rtl/dbe_registers.sv b/rtl/dbe_registers.sv
 diff -ru a/rtl/goldcrest_dbe.sv b/rtl/goldcrest_dbe.sv
 --- a/rtl/goldcrest_dbe.sv
 +++ b/rtl/goldcrest_dbe.sv
-@@ -188,7 +188,8 @@
+@@ -159,6 +159,7 @@
+   logic [N-1:0]    capture_read_valid;
+   logic [64*N-1:0] capture_read_data;
+   logic            drop;
++  logic [8*N-1:0]  level_copy;
+ 
+   dbe_registers #(.NUM_CHANNELS(N)) u_registers (
+     .clk                  (clk_mod_root),
+@@ -188,7 +189,8 @@
      .capture_read_address (capture_read_address),
      .capture_read_valid   (capture_read_valid),
      .capture_read_data    (capture_read_data),
 -    .drop                 (drop)
 +    .drop                 (drop),
-+    .level                (mod_level)
++    .level                (level_copy)
    );
  
    // ---------------------------------------------------------------------------
+@@ -211,6 +213,7 @@
+       .code2        (mod_code2[24*channel +: 24]),
+       .dither       (mod_dither[8*channel +: 8]),
+       .level        (mod_level[8*channel +: 8]),
++      .level_copy   (level_copy[8*channel +: 8]),
+       .enable       (channel_enable[channel]),
+       .cal_enable   (cal_enable[channel]),
+       .cal_freeze   (cal_freeze[channel]),
