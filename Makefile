@@ -8,8 +8,19 @@ DESIGN          := goldcrest_dbe
 NUM_CHANNELS    ?= 5
 SYNTH_THREADS   ?= 4
 LAYOUT_THREADS  ?= 8
-RTL_FILES       ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL     := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# ECO=eco1 builds release 1.1, the ECO on release 1.0's layout, in a folder
+# of its own from patched copies of the RTL (section "Release 1.1" below).
+ECO             ?=
+ECO_NAME        := level_overload
+ifeq ($(ECO),)
+RTL_FILES       ?= $(RELEASE_RTL)
 BUILD           := build/$(DESIGN)
+else
+BUILD           := build/$(DESIGN)_$(ECO)
+RTL_FILES       := $(addprefix $(BUILD)/src/,$(RELEASE_RTL))
+endif
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -80,6 +91,24 @@ VIEW_GDS        := $(VIEW_DIR)/$(DESIGN).gds
 VIEW_NETLIST    := $(VIEW_DIR)/$(DESIGN).v
 VIEW_SDCS       := $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 VIEW_PINS       := $(VIEW_DIR)/$(DESIGN)_pins.rst
+
+# An ECO starts from release 1.0's final database, and its patch stage
+# stands where detailed routing stands in the release.
+ifneq ($(ECO),)
+RELEASE_BUILD   := build/$(DESIGN)
+RELEASE_NETLIST := $(RELEASE_BUILD)/synth/$(DESIGN).v
+RELEASE_FINAL_DB := $(RELEASE_BUILD)/final/$(DESIGN).odb
+PATCH_DIR       := $(BUILD)/patch
+PATCH           := $(PATCH_DIR)/patch.tcl
+PATCHED_DB      := $(PATCH_DIR)/patched.odb
+PATCHED_DEF     := $(PATCH_DIR)/patched.def
+PATCHED_SPEF    := $(PATCH_DIR)/patched.spef
+NEW_CELLS       := $(PATCH_DIR)/new_cells.txt
+ROUTED_DB       := $(PATCH_DIR)/timing/timed.odb
+ROUTED_DEF      := $(PATCH_DIR)/timing/timed.def
+ROUTED_SPEF     := $(PATCH_DIR)/timing/timed.spef
+SCAN_REPORT     := $(PATCH_DIR)/scan_chains.rpt
+endif
 
 # Parasitics of each corner's timing view, the final stage's copy of the
 # extraction with that corner's capacitance
@@ -192,9 +221,39 @@ $(GROUTE_DB): $(CTS_DB) $(call src,flow/global_route.tcl) $(call src,flow/report
 	IN_DB=$< OUT_DB=$@ REPORT_DIR=$(@D) $(call layout,flow/global_route.tcl,$(@D)/global_route.log)
 	$(call report_clocks,$@,global_routing,func)
 
+ifeq ($(ECO),)
 $(ROUTED_DB) $(ROUTED_DEF) &: $(GROUTE_DB) $(call src,flow/detail_route.tcl) $(call src,$(SDC_FUNC)) $(call src,$(SDC_SHIFT)) $(call src,$(FLOW_SETTINGS))
 	IN_DB=$< OUT_DB=$(ROUTED_DB) OUT_DEF=$(ROUTED_DEF) REPORT_DIR=$(@D) \
 	    $(call layout,flow/detail_route.tcl,$(@D)/detail_route.log)
+else
+
+# The changed logic comes from the synthesis of the patched RTL: registers
+# whose inputs differ in function from the release's netlist, with their
+# cones.
+PATCH_JOBS      ?= 8
+
+$(PATCH) $(PATCH_DIR)/patch.rpt &: $(call src,$(RELEASE_NETLIST)) $(NETLIST) $(call src,scripts/eco_patch.py)
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(RELEASE_NETLIST) --new $(NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) \
+	    --work $(PATCH_DIR)/equivalence --jobs $(PATCH_JOBS) --out $(PATCH) --report $(PATCH_DIR)/patch.rpt
+
+# The patch is placed and routed on the release's layout with every other
+# cell locked, and its logic is then repaired to its own setup margin with
+# every cell and net of the release held.
+$(PATCHED_DB) $(PATCHED_DEF) $(SCAN_REPORT) $(NEW_CELLS) &: $(call src,$(RELEASE_FINAL_DB)) $(PATCH) \
+        $(call src,flow/eco_$(ECO_NAME).tcl) $(call src,$(SDC_FUNC)) $(call src,$(FLOW_SETTINGS))
+	IN_DB=$(RELEASE_FINAL_DB) PATCH=$(PATCH) OUT_DB=$(PATCHED_DB) OUT_DEF=$(PATCHED_DEF) REPORT_DIR=$(@D) \
+	    $(call layout,flow/eco_$(ECO_NAME).tcl,$(@D)/patch.log)
+
+$(PATCHED_SPEF): $(PATCHED_DEF) $(call src,flow/extract.tcl)
+	$(call extract,$<,$@,$(@D)/extract_patched.log)
+
+$(ROUTED_DB) $(ROUTED_DEF) &: $(PATCHED_DB) $(PATCHED_SPEF) $(NEW_CELLS) $(call src,flow/eco_$(ECO_NAME)_timing.tcl) \
+        $(call src,$(SDC_FUNC)) $(call src,$(SDC_SHIFT)) $(call src,$(FLOW_SETTINGS))
+	mkdir -p $(@D)
+	IN_DB=$(PATCHED_DB) IN_SPEF=$(PATCHED_SPEF) NEW_CELLS=$(NEW_CELLS) OUT_DB=$(ROUTED_DB) OUT_DEF=$(ROUTED_DEF) \
+	    REPORT_DIR=$(@D) $(call layout,flow/eco_$(ECO_NAME)_timing.tcl,$(@D)/timing.log)
+endif
 
 # ----------------------------------------------------------------------------
 # Extraction and ECO
@@ -318,8 +377,11 @@ $(PICTURE): $(FINAL_DEF) scripts/picture.tcl
 # Checks
 # ----------------------------------------------------------------------------
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) \
+# An ECO has no placement stage of its own, so its final DEF is checked.
+FLOORPLAN_DEF   := $(if $(ECO),$(FINAL_DEF),$(PLACED_DEF))
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
 
 # ----------------------------------------------------------------------------
@@ -427,7 +489,7 @@ check-views-fault: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_NETLIST) $(FINAL
 # Modulator views and die-level timing
 # ----------------------------------------------------------------------------
 
-DIE_DIR         := build/die
+DIE_DIR         := $(if $(ECO),$(BUILD)/die,build/die)
 SDC_DIE         := constraints/die.sdc
 MODULATOR_VIEWS := $(DIE_DIR)/views
 LATE_VIEWS      := $(DIE_DIR)/faults/late_views
@@ -455,21 +517,26 @@ clean:
 # Sign-off and continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
+SIGNOFF_NAME    := $(DESIGN)$(if $(ECO),_$(ECO))
+SIGNOFF_CONFIG  := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT     := build/signoff
 SIGNOFF_CORES   ?= 8
 SIGNOFF_FLAGS   ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES)
 
-.PHONY: signoff ci ci-steps ci-model ci-function ci-place ci-floorplan ci-early ci-flow ci-layout ci-eco \
+.PHONY: signoff ci ci-steps ci-eco1 ci-eco1-equiv ci-eco1-signoff ci-model ci-function ci-place ci-floorplan ci-early ci-flow ci-layout ci-eco \
         ci-netlist ci-equiv ci-simulation ci-checks ci-faults ci-views ci-die
 
 # The whole sign-off, after every result and own check that it does not
 # make itself. The view checks compare with its port slacks, so they follow.
+# Release 1.0 first, then the ECO of release 1.1 on its layout, so that
+# make signoff passes only if both pass.
 signoff: gds eco-reports eco-rerun views check-floorplan equiv scan-sim four-state check-hold check-clocks \
          sram-slack die-check die-check-fault
-	$(signoff_run) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)
-	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(DESIGN)/timing
+	$(signoff_run) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
+	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/timing
+	$(if $(ECO),$(MAKE) port-slack port-slack-fault,$(ECO_MAKE) signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)")
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -490,7 +557,7 @@ ci:
 	    cat $(CI_TIMES); echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 ci-steps: ci-model ci-function ci-floorplan ci-early ci-layout ci-eco ci-equiv ci-simulation ci-checks ci-faults \
-          ci-views ci-die
+          ci-views ci-die ci-eco1-equiv ci-eco1-signoff
 
 ci-model:
 	@$(call timed,model,python3 model/check.py --quick)
@@ -543,11 +610,26 @@ ci-views: ci-layout
 ci-die: ci-flow
 	@$(call timed,die,$(MAKE) die-check die-check-fault)
 
+# Release 1.1: the ECO on the release's layout, its netlist proved against
+# the patched RTL, and the ECO's sign-off of function, frozen layout and slack
+ECO1_CHECKS     := lock,design,bench,frozen,slack
+
+ci-eco1: ci-flow
+	@$(call timed,eco1 layout,$(ECO_MAKE) gds)
+
+ci-eco1-equiv: ci-eco1
+	@$(call timed,eco1 equivalence,$(ECO_MAKE) equiv)
+
+ci-eco1-signoff: ci-eco1
+	@$(call timed,eco1 sign-off,signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO_BUILD) -j $(SIGNOFF_CORES) \
+	    --only $(ECO1_CHECKS) --out $(SIGNOFF_OUT)/eco1)
+
 # ----------------------------------------------------------------------------
 # Equivalence and netlist simulation
 # ----------------------------------------------------------------------------
 
 CHECK_DB        := $(FINAL_DB)
+VERIF           := $(if $(ECO),$(BUILD)/verif,build/verif)
 
 include tools/check.mk
 
@@ -556,19 +638,55 @@ include tools/check.mk
 # ----------------------------------------------------------------------------
 
 # The released RTL, testbench and model stay as they are. The ECO's changes
-# are patches, applied to copies in the ECO's own build folder.
-ECO_DIR         := eco/level_overload
+# are patches, applied to copies in the ECO's own build folder, and make
+# ECO=eco1 builds from those copies what make builds from the release.
+ECO_DIR         := eco/$(ECO_NAME)
 ECO_BUILD       := build/$(DESIGN)_eco1
 ECO_SRC         := $(ECO_BUILD)/src
 ECO_PATCHES     := $(wildcard $(ECO_DIR)/*.patch)
 ECO_SOURCES     := $(ECO_SRC)/patched
+ECO_MAKE        := $(MAKE) ECO=eco1
 
-.PHONY: eco1-sources
+.PHONY: eco1 eco1-sources signoff-eco1
 
 eco1-sources: $(ECO_SOURCES)
 
-$(ECO_SOURCES): $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES)
+$(ECO_SOURCES): $(RELEASE_RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
+
+ifneq ($(ECO),)
+$(call src,$(RTL_FILES)): $(ECO_SOURCES)
+endif
+
+# The modulator outputs' worst slack by group and corner in the ECO's
+# sign-off against the release's, and a fault case with 17 ps lost
+.PHONY: port-slack port-slack-fault
+
+RELEASE_TIMING  := $(SIGNOFF_OUT)/$(DESIGN)/timing
+ECO_TIMING      := $(SIGNOFF_OUT)/$(DESIGN)_eco1/timing
+FAULT_TIMING    := $(ECO_BUILD)/checks/faults/timing
+
+port-slack: scripts/port_slack.py
+	python3 scripts/port_slack.py --release $(RELEASE_TIMING) --eco $(ECO_TIMING)
+
+port-slack-fault: scripts/port_slack.py
+	rm -rf $(FAULT_TIMING)
+	for corner in $(SIGNOFF_CORNER_slow) $(SIGNOFF_CORNER_typical) $(SIGNOFF_CORNER_fast); do \
+	    mkdir -p $(FAULT_TIMING)/func/$$corner; \
+	    awk -F '\t' -v OFS='\t' '$$1 == "slack" && $$2 == "max" && $$6 ~ /^mod_dither/ { $$5 -= 0.017 } { print }' \
+	        $(RELEASE_TIMING)/func/$$corner/sta.tsv > $(FAULT_TIMING)/func/$$corner/sta.tsv; \
+	done
+	! python3 scripts/port_slack.py --release $(RELEASE_TIMING) --eco $(FAULT_TIMING) > $(FAULT_TIMING)/port_slack.out
+	grep -q "port-slack: FAILED" $(FAULT_TIMING)/port_slack.out \
+	    || { echo "port-slack-fault: the lost slack was not found"; exit 1; }
+	@echo "port-slack-fault: PASSED, 17 ps lost on mod_dither was found"
+
+# The ECO starts from release 1.0's final database, which is built first.
+eco1: gds
+	$(ECO_MAKE) gds
+
+signoff-eco1: gds
+	$(ECO_MAKE) signoff

@@ -1,0 +1,498 @@
+# ----------------------------------------------------------------------------
+# eco_level_overload.tcl  Level-overload logic patched into release 1.0
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage $::env(IN_DB)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set report [open $::env(REPORT_DIR)/patch_applied.rpt w]
+
+source $::env(PATCH)
+remove_fillers
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] $inst
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# New cells and nets
+# ----------------------------------------------------------------------------
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "patch: no instance $name"
+    }
+    return $inst
+}
+
+proc find_iterm {inst_name pin} {
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "patch: $inst_name has no pin $pin"
+    }
+    return $iterm
+}
+
+# A reference is {new NET} or {pin INSTANCE PIN} of the start layout.
+proc resolve {reference} {
+    lassign $reference kind name pin
+    if {$kind eq "new"} {
+        set net [$::block findNet $name]
+    } else {
+        set net [[find_iterm $name $pin] getNet]
+    }
+    if {$net eq "NULL"} {
+        error "patch: $reference has no net"
+    }
+    return $net
+}
+
+# Connects a pin to a net, also to one that the flow holds against repair
+proc connect {iterm net} {
+    set held [$net isDoNotTouch]
+    if {$held} { $net setDoNotTouch 0 }
+    $iterm connect $net
+    if {$held} { $net setDoNotTouch 1 }
+}
+
+foreach name $patch_nets {
+    if {[$block findNet $name] ne "NULL"} {
+        error "patch: net $name exists already"
+    }
+    odb::dbNet_create $block $name
+}
+
+set new_cells {}
+foreach {name master_name} $patch_gates {
+    set master [$db findMaster $master_name]
+    lappend new_cells [odb::dbInst_create $block $master $name]
+}
+
+# New registers are made as their scan twins, as the scan stage does.
+set scan_twin [dict create {*}$scan_cells]
+set new_registers {}
+foreach {name master_name} $patch_registers {
+    set master [$db findMaster [dict get $scan_twin $master_name]]
+    set inst [odb::dbInst_create $block $master $name]
+    lappend new_cells $inst
+    lappend new_registers $inst
+}
+
+foreach connection $patch_connections {
+    lassign $connection inst_name pin reference
+    connect [find_iterm $inst_name $pin] [resolve $reference]
+}
+
+# ----------------------------------------------------------------------------
+# Changed registers leave their old cones
+# ----------------------------------------------------------------------------
+
+set old_nets {}
+foreach connection $patch_roots {
+    lassign $connection inst_name pin reference
+    set iterm [find_iterm $inst_name $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        lappend old_nets $old
+    }
+    connect $iterm [resolve $reference]
+}
+
+# Removes a net that nothing reads, with its driver and what only that read.
+# Antenna diodes are no readers. Registers, memories and clock cells stay.
+set removed {}
+proc readers {net} {
+    set count [$net getBTermCount]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq $::antenna_cell} continue
+        incr count
+    }
+    return $count
+}
+
+proc sweep {net} {
+    if {[readers $net] > 0} return
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getName] eq $::antenna_cell} {
+            lappend ::removed [$inst getName]
+            odb::dbInst_destroy $inst
+            continue
+        }
+        if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+            error "patch: [$inst getName] would lose every reader"
+        }
+        foreach pin [$inst getITerms] {
+            set input [$pin getNet]
+            if {[$pin isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+                lappend inputs $input
+            }
+        }
+        lappend ::removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        sweep $input
+    }
+}
+
+foreach net [lsort -unique $old_nets] {
+    sweep $net
+}
+puts $report "removed [llength $removed] cells: [lsort $removed]"
+
+# ----------------------------------------------------------------------------
+# Places of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean place of the start cells that share its
+# nets, and then moves to the mean of all its neighbours a few times, so that
+# a gate between two new cells lies between them.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set place [dict create]
+foreach inst $new_cells {
+    dict set place $inst {}
+}
+
+# A new register whose data input is a net of the start, such as a copy of a
+# register, stays beside the register that the net already feeds, so that the
+# net gains no wire.
+set pinned {}
+foreach inst $new_registers {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || ![dict exists $nets_before [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {[dict exists $place $other] || [[$iterm getMTerm] getName] ne "D"} continue
+        if {![[$other getMaster] isSequential]} continue
+        dict set place $inst [centre $other]
+        lappend pinned $inst
+        puts $::report "[$inst getName] beside [$other getName]"
+        break
+    }
+}
+
+proc neighbours {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        if {[llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst} { lappend found $neighbour }
+        }
+    }
+    return $found
+}
+
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+        if {$inst in $pinned} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach neighbour [neighbours $inst] {
+            if {[dict exists $place $neighbour]} {
+                set point [dict get $place $neighbour]
+                if {$point eq ""} continue
+            } else {
+                set point [centre $neighbour]
+            }
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+            incr count
+        }
+        if {$count} {
+            dict set place $inst [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+        }
+    }
+}
+
+foreach inst $new_cells {
+    set point [dict get $place $inst]
+    if {$point eq ""} {
+        error "patch: [$inst getName] has no placed neighbour"
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Clock, reset and scan enable of the new registers
+# ----------------------------------------------------------------------------
+
+# The nearest of the registers named whose net at the pin has room for one
+# more load under the cells' fanout limit of 8, which binds the clock tree's
+# leaves too, or else the nearest
+set fanout_limit 8
+proc loads {net} {
+    expr {[llength [$net getITerms]] + [$net getBTermCount] - 1}
+}
+
+proc nearest {inst names pin} {
+    lassign [centre $inst] x y
+    set best ""
+    set best_distance 0
+    set fallback ""
+    set fallback_distance 0
+    foreach name $names {
+        set other [find_inst $name]
+        lassign [centre $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$fallback eq "" || $distance < $fallback_distance} {
+            set fallback $name
+            set fallback_distance $distance
+        }
+        if {[loads [[$other findITerm $pin] getNet]] >= $::fanout_limit} continue
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    expr {$best eq "" ? $fallback : $best}
+}
+
+foreach entry $patch_shared {
+    lassign $entry inst_name pin owners
+    set inst [find_inst $inst_name]
+    set owner [nearest $inst $owners $pin]
+    connect [find_iterm $inst_name $pin] [resolve [list pin $owner $pin]]
+    puts $report "$inst_name $pin: net of $owner"
+    if {$pin eq "CLK"} {
+        set owner [nearest $inst $owners SCE]
+        connect [find_iterm $inst_name SCE] [resolve [list pin $owner SCE]]
+        puts $report "$inst_name SCE: net of $owner"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan: each new register joins the chain of its nearest flop
+# ----------------------------------------------------------------------------
+
+set scan_masters [dict values $scan_twin]
+
+# The scan flop whose SCD a net reaches, if any, through buffers and delay cells
+proc scan_follower {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SCD" && $master in $::scan_masters} {
+            return [list $inst $iterm]
+        }
+    }
+    return {}
+}
+
+# Whether a net reaches a port through buffers, as the interface registers'
+# outputs do. Their nets take no scan load, since the port budgets bind.
+proc reaches_port {net {depth 3}} {
+    if {[$net getBTermCount] > 0} { return 1 }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] [expr {$depth - 1}]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+foreach inst $new_registers {
+    lassign [centre $inst] x y
+    set best ""
+    set best_distance 0
+    foreach candidate [$block getInsts] {
+        if {[dict exists $place $candidate]} continue
+        if {[[$candidate getMaster] getName] ni $scan_masters} continue
+        if {[string match -nocase *sync* [$candidate getName]]} continue
+        lassign [centre $candidate] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best ne "" && $distance >= $best_distance} continue
+        if {[clock_domain [[$candidate findITerm CLK] getNet]] ne "clk_mod"} continue
+        set follower [scan_follower [[$candidate findITerm Q] getNet]]
+        if {$follower eq ""} continue
+        if {[reaches_port [[$candidate findITerm Q] getNet]]} continue
+        set best $candidate
+        set best_distance $distance
+    }
+    set q_net [[$best findITerm Q] getNet]
+    lassign [scan_follower $q_net] next next_scan
+    $next_scan disconnect
+    connect $next_scan [[$inst findITerm Q] getNet]
+    connect [$inst findITerm SCD] $q_net
+    puts $report "scan: [$best getName] -> [$inst getName] -> [$next getName]"
+}
+
+# The chains traced from their inputs, in the scan stage's report format.
+# Repair may have put buffers, delay cells or inverter pairs into a hop.
+proc next_in_chain {net} {
+    set found {}
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net inverted
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list out [$bterm getName] $inverted] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" && $master in $::scan_masters} {
+                lappend found [list flop $inst $inverted]
+            } elseif {$pin eq "D" && $master eq $::lockup_cell} {
+                lappend found [list lockup $inst $inverted]
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend nets [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            }
+        }
+    }
+    if {[llength $found] != 1 || [lindex $found 0 2]} {
+        error "scan: [$net getName] leads to [llength $found] chain members, or to an inverted one"
+    }
+    lrange [lindex $found 0] 0 1
+}
+
+proc write_chains {path} {
+    set report [open $path w]
+    puts $report [format "%-6s %7s %-16s %s" chain length domains lockup]
+    set lengths {}
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set lockups 0
+        set domains {}
+        while 1 {
+            lassign [next_in_chain $net] kind member
+            if {$kind eq "out"} break
+            if {$kind eq "lockup"} {
+                incr lockups
+            } else {
+                incr length
+                lappend domains [clock_domain [[$member findITerm CLK] getNet]]
+            }
+            set net [[$member findITerm Q] getNet]
+        }
+        puts $report [format "%-6d %7d %-16s %d" $chain $length [join [lsort -unique $domains] ,] $lockups]
+        lappend lengths $length
+    }
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set spread [expr {double($longest - $shortest) / $longest}]
+    puts $report [format "flops %d, chains %d to %d long, spread %.1f%%" [tcl::mathop::+ {*}$lengths] $shortest \
+        $longest [expr {100 * $spread}]]
+    close $report
+    if {$spread > $::scan_balance} {
+        error "scan chains differ by [format %.1f [expr {100 * $spread}]]%"
+    }
+}
+write_chains [file dirname $::env(OUT_DB)]/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Legal places for the new cells alone
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $place $inst]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    puts $report [format "placed %-50s %-22s %10.2f %10.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+set changed_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        dict set changed_nets $name $net
+    }
+}
+puts "patch: [llength $new_cells] cells added, [llength $removed] removed, [dict size $changed_nets] nets to route"
+puts $report "nets routed [dict size $changed_nets]: [lsort [dict keys $changed_nets]]"
+
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/drc.rpt -verbose 1
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -output_drc $::env(REPORT_DIR)/drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORT_DIR)/antenna.rpt
+drt::check_drc -output_file $::env(REPORT_DIR)/drc.rpt
+close $report
+
+set stream [open $::env(REPORT_DIR)/new_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getName] ni $fill_cells} {
+        puts $stream [$inst getName]
+    }
+}
+close $stream
+
+write_db  $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+stage_done eco_level_overload
