@@ -19,3 +19,7 @@ export CTS_TOOL_OPTIONS := -latency_as_skew
 # With -skip_cell_moves the ECO's repairs leave every placed cell where it
 # stands, so that only new and resized cells need legal places and wires.
 export ECO_REPAIR_OPTIONS := -skip_cell_moves
+
+# The patch of an ECO is small, so its timing repair may spend area freely:
+# laypnr otherwise stops where 1% of the period costs more than 1.7% of area.
+export ECO_OPT_CONFIG := -area_per_period 20
