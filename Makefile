@@ -248,11 +248,34 @@ $(PATCHED_DB) $(PATCHED_DEF) $(SCAN_REPORT) $(NEW_CELLS) &: $(call src,$(RELEASE
 $(PATCHED_SPEF): $(PATCHED_DEF) $(call src,flow/extract.tcl)
 	$(call extract,$<,$@,$(@D)/extract_patched.log)
 
-$(ROUTED_DB) $(ROUTED_DEF) &: $(PATCHED_DB) $(PATCHED_SPEF) $(NEW_CELLS) $(call src,flow/eco_$(ECO_NAME)_timing.tcl) \
-        $(call src,$(SDC_FUNC)) $(call src,$(SDC_SHIFT)) $(call src,$(FLOW_SETTINGS))
-	mkdir -p $(@D)
-	IN_DB=$(PATCHED_DB) IN_SPEF=$(PATCHED_SPEF) NEW_CELLS=$(NEW_CELLS) OUT_DB=$(ROUTED_DB) OUT_DEF=$(ROUTED_DEF) \
-	    REPORT_DIR=$(@D) $(call layout,flow/eco_$(ECO_NAME)_timing.tcl,$(@D)/timing.log)
+# Repair sees the wires of the nets that it changes only as estimates, so
+# each further round on the extraction of the one before closes what they hid.
+TIMING_INPUTS_ECO := $(NEW_CELLS) $(call src,flow/eco_$(ECO_NAME)_timing.tcl) $(call src,$(SDC_FUNC)) \
+    $(call src,$(SDC_SHIFT)) $(call src,$(FLOW_SETTINGS))
+FIRST_DB        := $(PATCH_DIR)/timing_first/timed.odb
+FIRST_DEF       := $(PATCH_DIR)/timing_first/timed.def
+FIRST_SPEF      := $(PATCH_DIR)/timing_first/timed.spef
+repair_patch     = mkdir -p $(dir $(3)); IN_DB=$(1) IN_SPEF=$(2) NEW_CELLS=$(NEW_CELLS) OUT_DB=$(3) OUT_DEF=$(4) \
+    REPORT_DIR=$(dir $(3)) $(call layout,flow/eco_$(ECO_NAME)_timing.tcl,$(dir $(3))timing.log)
+
+$(FIRST_DB) $(FIRST_DEF) &: $(PATCHED_DB) $(PATCHED_SPEF) $(TIMING_INPUTS_ECO)
+	$(call repair_patch,$(PATCHED_DB),$(PATCHED_SPEF),$(FIRST_DB),$(FIRST_DEF))
+
+$(FIRST_SPEF): $(FIRST_DEF) $(call src,flow/extract.tcl)
+	$(call extract,$<,$@,$(@D)/extract.log)
+
+SECOND_DB       := $(PATCH_DIR)/timing_second/timed.odb
+SECOND_DEF      := $(PATCH_DIR)/timing_second/timed.def
+SECOND_SPEF     := $(PATCH_DIR)/timing_second/timed.spef
+
+$(SECOND_DB) $(SECOND_DEF) &: $(FIRST_DB) $(FIRST_SPEF) $(TIMING_INPUTS_ECO)
+	$(call repair_patch,$(FIRST_DB),$(FIRST_SPEF),$(SECOND_DB),$(SECOND_DEF))
+
+$(SECOND_SPEF): $(SECOND_DEF) $(call src,flow/extract.tcl)
+	$(call extract,$<,$@,$(@D)/extract.log)
+
+$(ROUTED_DB) $(ROUTED_DEF) &: $(SECOND_DB) $(SECOND_SPEF) $(TIMING_INPUTS_ECO)
+	$(call repair_patch,$(SECOND_DB),$(SECOND_SPEF),$(ROUTED_DB),$(ROUTED_DEF))
 endif
 
 # ----------------------------------------------------------------------------

@@ -271,7 +271,7 @@ proc nearest {inst names pin} {
             set fallback $name
             set fallback_distance $distance
         }
-        if {[loads [[$other findITerm $pin] getNet]] >= $::fanout_limit} continue
+        if {$pin ne "" && [loads [[$other findITerm $pin] getNet]] >= $::fanout_limit} continue
         if {$best eq "" || $distance < $best_distance} {
             set best $name
             set best_distance $distance
@@ -280,82 +280,100 @@ proc nearest {inst names pin} {
     expr {$best eq "" ? $fallback : $best}
 }
 
+# The leaves of the early clock group, which clock the interface registers
+# and the SRAMs about 0.4 ns ahead of the rest, take no new register, and nor
+# do the nets into clock gates, so that every new register sees the arrival of
+# the flops of the main group.
+set early_nets [dict create]
+foreach pin [concat [interface_clock_pins] [sram_clock_pins clk_mod]] {
+    dict set early_nets [[$block findITerm [get_full_name $pin]] getNet] 1
+}
+set main_owners [dict create]
 foreach entry $patch_shared {
     lassign $entry inst_name pin owners
+    set kept {}
+    foreach owner $owners {
+        set owner_inst [find_inst $owner]
+        if {[[$owner_inst getMaster] getName] ni [dict values $scan_twin]} continue
+        if {![dict exists $early_nets [[$owner_inst findITerm CLK] getNet]]} {
+            lappend kept $owner
+        }
+    }
+    dict set main_owners [list $inst_name $pin] $kept
+}
+
+# The leaves of the main group are full, so the new registers are clocked
+# from leaf buffers of their own, in groups of at most eight that lie
+# together, each fed from the net that feeds the nearest leaf of the
+# register's own clock. Reset and scan enable take the nearest net with room.
+set clock_groups {}
+foreach entry $patch_shared {
+    lassign $entry inst_name pin owners
+    set owners [dict get $main_owners [list $inst_name $pin]]
     set inst [find_inst $inst_name]
-    set owner [nearest $inst $owners $pin]
-    connect [find_iterm $inst_name $pin] [resolve [list pin $owner $pin]]
-    puts $report "$inst_name $pin: net of $owner"
     if {$pin eq "CLK"} {
+        lassign [centre $inst] x y
+        lappend clock_groups [list $inst $x $y [nearest $inst $owners ""]]
         set owner [nearest $inst $owners SCE]
         connect [find_iterm $inst_name SCE] [resolve [list pin $owner SCE]]
         puts $report "$inst_name SCE: net of $owner"
+        continue
     }
+    set owner [nearest $inst $owners $pin]
+    connect [find_iterm $inst_name $pin] [resolve [list pin $owner $pin]]
+    puts $report "$inst_name $pin: net of $owner"
 }
 
-# ----------------------------------------------------------------------------
-# Scan: each new register joins the chain of its nearest flop
-# ----------------------------------------------------------------------------
-
-set scan_masters [dict values $scan_twin]
-
-# The scan flop whose SCD a net reaches, if any, through buffers and delay cells
-proc scan_follower {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {$pin eq "SCD" && $master in $::scan_masters} {
-            return [list $inst $iterm]
-        }
+set index 0
+foreach group [group_by_place $clock_groups] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
     }
-    return {}
-}
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
 
-# Whether a net reaches a port through buffers, as the interface registers'
-# outputs do. Their nets take no scan load, since the port budgets bind.
-proc reaches_port {net {depth 3}} {
-    if {[$net getBTermCount] > 0} { return 1 }
-    if {$depth == 0} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] [expr {$depth - 1}]]} {
-                    return 1
-                }
+    # The leaf nearest the group's middle among those of its registers' own
+    # clock, so that the new leaf's feed wire stays short
+    set owner ""
+    set owner_distance 0
+    foreach item $group {
+        foreach name [dict get $main_owners [list [[lindex $item 0] getName] CLK]] {
+            lassign [centre [find_inst $name]] x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$owner eq "" || $distance < $owner_distance} {
+                set owner $name
+                set owner_distance $distance
             }
         }
     }
-    return 0
+    set leaf [[[[find_inst $owner] findITerm CLK] getNet] getName]
+    set leaf_output [driver_of [$block findNet $leaf]]
+    set leaf_driver [$leaf_output getInst]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] eco1_clock_$index]
+    set net [odb::dbNet_create $block eco1_clock_net_$index]
+    $net setSigType CLOCK
+    connect [$buffer findITerm A] $feed
+    [$buffer findITerm [[$leaf_output getMTerm] getName]] connect $net
+    foreach item $group {
+        connect [[lindex $item 0] findITerm CLK] $net
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    dict set place $buffer [centre $buffer]
+    lappend new_cells $buffer
+    puts $report "[$buffer getName] ([[$buffer getMaster] getName]) beside [$leaf_driver getName] clocks [llength $group] registers"
+    incr index
 }
 
-foreach inst $new_registers {
-    lassign [centre $inst] x y
-    set best ""
-    set best_distance 0
-    foreach candidate [$block getInsts] {
-        if {[dict exists $place $candidate]} continue
-        if {[[$candidate getMaster] getName] ni $scan_masters} continue
-        if {[string match -nocase *sync* [$candidate getName]]} continue
-        lassign [centre $candidate] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$best ne "" && $distance >= $best_distance} continue
-        if {[clock_domain [[$candidate findITerm CLK] getNet]] ne "clk_mod"} continue
-        set follower [scan_follower [[$candidate findITerm Q] getNet]]
-        if {$follower eq ""} continue
-        if {[reaches_port [[$candidate findITerm Q] getNet]]} continue
-        set best $candidate
-        set best_distance $distance
-    }
-    set q_net [[$best findITerm Q] getNet]
-    lassign [scan_follower $q_net] next next_scan
-    $next_scan disconnect
-    connect $next_scan [[$inst findITerm Q] getNet]
-    connect [$inst findITerm SCD] $q_net
-    puts $report "scan: [$best getName] -> [$inst getName] -> [$next getName]"
-}
+# ----------------------------------------------------------------------------
+# Scan: the new registers form one segment at the head of the shortest chain
+# ----------------------------------------------------------------------------
+
+set scan_masters [dict values $scan_twin]
 
 # The chains traced from their inputs, in the scan stage's report format.
 # Repair may have put buffers, delay cells or inverter pairs into a hop.
@@ -423,6 +441,64 @@ proc write_chains {path} {
         error "scan chains differ by [format %.1f [expr {100 * $spread}]]%"
     }
 }
+# The segment takes the new registers in a nearest-neighbour order from the
+# chain's input pin and sits between that pin and the chain's first flop, so
+# that no flop of the release gains a load on its output.
+proc chain_length {chain} {
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while 1 {
+        lassign [next_in_chain $net] kind member
+        if {$kind eq "out"} break
+        if {$kind eq "flop"} { incr length }
+        set net [[$member findITerm Q] getNet]
+    }
+    return $length
+}
+
+set shortest 0
+set shortest_length 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [chain_length $chain]
+    if {$chain == 0 || $length < $shortest_length} {
+        set shortest $chain
+        set shortest_length $length
+    }
+}
+set head_net [[$block findBTerm "scan_in\[$shortest\]"] getNet]
+lassign [next_in_chain $head_net] kind first
+if {$kind ne "flop"} {
+    error "scan: chain $shortest does not start on a flop"
+}
+set first_scan [$first findITerm SCD]
+set feed [$first_scan getNet]
+
+set left $new_registers
+set point [centre $first]
+set previous_net $feed
+set order {}
+while {[llength $left]} {
+    set best_index 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [centre [lindex $left $index]] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best_index $index
+            set best_distance $distance
+        }
+    }
+    set inst [lindex $left $best_index]
+    set left [lreplace $left $best_index $best_index]
+    connect [$inst findITerm SCD] $previous_net
+    set previous_net [[$inst findITerm Q] getNet]
+    set point [centre $inst]
+    lappend order [$inst getName]
+}
+$first_scan disconnect
+connect $first_scan $previous_net
+puts $report "scan: chain $shortest of $shortest_length flops takes [llength $order] new registers ahead of [$first getName]: $order"
+
 write_chains [file dirname $::env(OUT_DB)]/scan_chains.rpt
 
 # ----------------------------------------------------------------------------

@@ -13,10 +13,10 @@ set block [ord::get_db_block]
 read_corner_parasitics $::env(IN_SPEF)
 remove_fillers
 
-# The copied gates come sized for synthesis's short wires. They are sized and
-# buffered here to the setup margin of the new logic, while the cells and nets
-# of release 1.0 are held, so that its paths keep their cells.
-set patch_setup_margin 0.4
+# The copied gates come sized for synthesis's short wires. They are sized,
+# buffered and moved here to the setup margin of the new logic, while the
+# cells and nets of release 1.0 are held, so that its paths keep their cells.
+set patch_setup_margin 0.6
 
 set new_cells [dict create]
 set stream [open $::env(NEW_CELLS)]
@@ -78,8 +78,9 @@ foreach name [dict keys $new_cells] {
 }
 
 global_route -start_incremental
+set_opt_config {*}$::env(ECO_OPT_CONFIG)
 repair_design
-repair_timing -setup -setup_margin $patch_setup_margin {*}$::env(ECO_REPAIR_OPTIONS)
+repair_timing -setup -setup_margin $patch_setup_margin
 foreach inst $held {
     $inst setDoNotTouch 0
 }
