@@ -230,7 +230,7 @@ else
 # The changed logic comes from the synthesis of the patched RTL: registers
 # whose inputs differ in function from the release's netlist, with their
 # cones.
-PATCH_JOBS      ?= 8
+PATCH_JOBS      ?= 4
 
 $(PATCH) $(PATCH_DIR)/patch.rpt &: $(call src,$(RELEASE_NETLIST)) $(NETLIST) $(call src,scripts/eco_patch.py)
 	mkdir -p $(@D)
