@@ -9,7 +9,9 @@ The plan was checked case by case before design work began, and every fault
 that could be shown with a failing case was fixed in it. Findings R1 to R13 come
 from the review of the first plan, R14 and R15 from a second review of the
 changed plan, R16 from the trial synthesis that set the channel count to
-five, and R17 to R20 from a review of the five-channel floorplan. The findings are given in the table below. Severity is high where
+five, R17 to R20 from a review of the five-channel floorplan, and R21 to R25 from a
+reading of the level-overload change of release 1.1 against the documents and
+the RTL. The findings are given in the table below. Severity is high where
 the block would give wrong data or fail a limit, medium where a margin or a
 corner case fails, and low where only the project's process is at risk.
 
@@ -250,6 +252,54 @@ sign-off. Testbench runs are named by their ``test`` argument.
        channel's pins need a source or a tie at the top.
      - Integration notes.
      - Trial
+   * - R21
+     - The release's start-up and unmapped-address tests expect revision 0x01
+       and 0x0005 unmapped, so they fail on revision 0x02.
+     - Low
+     - The patched testbench copy changes exactly those expectations, the ID's
+       revision and one unmapped address (0x0005 becomes 0x0007), and adds
+       the test ``overload``.
+     - The ECO's bench in its sign-off, every release run passing on the
+       patched copy (run 014).
+     - Release 1.1
+   * - R22
+     - A comparator on the level register's output loads the net that drives
+       ``mod_level`` and costs the port's setup, while the block's worst
+       slack sits elsewhere at the slow corner.
+     - Medium
+     - The comparators read a copy of the level register, loaded from the same
+       net and placed beside it, so that the port's path gains no load. The
+       port slack is judged by itself.
+     - ``make port-slack`` against the release's sign-off (run 014).
+     - Release 1.1
+   * - R23
+     - If the ECO configuration's synthesized netlist were the edited
+       database, its equivalence check could not fail.
+     - High
+     - ``files.synth`` is the synthesis of the patched RTL with the release's
+       synthesis script, and the equivalence proves the ECO's layout against
+       it.
+     - The ECO's sign-off check ``equiv`` and ``make ECO=eco1 equiv`` in CI.
+     - Release 1.1
+   * - R24
+     - Repair resizes and moves start cells, which the frozen check counts.
+     - Medium
+     - The patch's own timing stage holds every start cell and net but the
+       drivers of the patch's inputs, and the release's ECO stage may resize
+       start cells. The cells that change are listed under ``except`` by class
+       with their reason (two resized drivers in run 014).
+     - The ECO's sign-off check ``frozen`` and its figures (run 014).
+     - Release 1.1
+   * - R25
+     - An ECO that leaves the old ID gates in place passes RTL simulation and
+       the frozen check.
+     - High
+     - The patch replaces the cones of every register whose next state
+       changed, and CI proves the ECO's netlist equal to the patched RTL and
+       times it.
+     - ``make ECO=eco1 equiv`` and the ECO's sign-off checks ``equiv`` and
+       ``slack`` in CI.
+     - Release 1.1
 
 2 Coverage by stage
 ===================
@@ -261,4 +311,5 @@ pass covers the rest. R10 needs the clock trees and the routed database for the
 early group's offset, the insertion and skew at every corner, the hold-buffer
 area and the early group's 17 SRAM clock pins (R19). R11 needs routed
 slow-corner slack on the SRAM read paths, and R9 and R16 need global routing without
-overflow.
+overflow. R21 to R25 are covered by the ECO's bench, its own checks and its
+sign-off (run 014).

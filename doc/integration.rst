@@ -490,3 +490,39 @@ code hold at the slow corner, because the block's constraints then added the
 delay of their driving cell to a minimum input delay of 0.5 ns, while the views
 hold the codes exactly 0.5 ns after the edge at the pin. The constraints now
 give 0.4 ns (section 5).
+
+12 Revision 0x02
+================
+
+Release 1.1 is revision 0x02 of the block. It adds the level-overload flags
+(LEVEL_LIMIT at 0x0005 and OVERLOAD at 0x0006, *Goldcrest-DBE interface*
+section 4.5) as an ECO on the layout of release 1.0, and it is built with
+``make ECO=eco1`` into ``build/goldcrest_dbe_eco1``. For the receiver die the
+two revisions differ as the table below gives.
+
+=========================  ===================================================
+Item                       Revision 0x02 against revision 0x01
+=========================  ===================================================
+Ports, pins and pin order  Unchanged, checked by the ECO's sign-off
+Outline, LEF               Unchanged outline and pins. The LEF is written
+                           again from the ECO's database, with the same pins
+                           and obstructions.
+Power and grid             Unchanged grid. The ECO's power was not
+                           measured yet (run 014)
+Clocks                     Unchanged tree, with the new registers as sinks of
+                           ``clk_mod`` leaves that had room
+Liberty views              Written again from the ECO's database. Port
+                           arcs move as the next row says
+Modulator interface        Setup at the pins falls by 10 to 15 ps and hold
+                           rises by as much at the slow corner (run 014).
+                           Revision 0x02 is not signed off yet.
+Registers                  ID reads 0x4744_0502, and 0x0005 and 0x0006 are
+                           mapped
+Scan                       16 chains. Chain 0 holds 1,025 flops and the
+                           others 972 or 973
+=========================  ===================================================
+
+The die's integration of revision 0x01 carries over. Its software must read
+the ID's revision before it uses the flags, since revision 0x01 answers 0x0005
+and 0x0006 as unmapped.
+

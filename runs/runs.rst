@@ -24,6 +24,7 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 011    ccf1ce1    5          ECO         +0.329     0           +0.022     2      0          121,216     2,014,904
 012    4db3cad    5          sign-off    +0.305     0           +0.021     2      0          121,232     2,007,875
 013    4a23517    5          release     +0.305     0           +0.021     2      0          121,232     2,007,875
+014    06eb5f6    5          ECO         +0.305     0           -0.005            0          121,504     2,013,342
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
@@ -34,7 +35,9 @@ of run 012 with the release sign-off, and its layout equals run 012's. The
 figures of runs 008, 012 and 013 are the sign-off's, at its RC corners, and those of runs 009 to 011 the
 flow's after the ECO, on the same parasitics. Runs 009 to 011 were built from
 the working tree on the way to commit ``ccf1ce1`` and differ from it in margins
-only, as ``009_eco_and_margins.rst`` lists. Run 007 is the record of the mutant draws. Overflow counts gcell edges
+only, as ``009_eco_and_margins.rst`` lists. Run 007 is the record of the mutant draws. Run 014 is the level-overload ECO of
+release 1.1 on run 013's layout, with the sign-off's figures of its working
+build, and its hold is the shift-mode miss that its record lists. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
 
 RTL freeze

@@ -19,10 +19,30 @@ gds   = "$build/final/goldcrest_dbe.gds"
 # Release 1.0's layout, which the ECO starts from
 # ----------------------------------------------------------------------------
 
+# The start is the DEF of release 1.0's final database, since the sign-off's
+# tools read no database of the layout tool. The cells that the change needs
+# to move are listed by class.
 [frozen]
 start  = "build/goldcrest_dbe/final/goldcrest_dbe.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds the level-overload logic to release 1.0's routed layout and leaves the rest in place"
+except = [
+    # New registers, which are new sinks of the clk_mod tree
+    "u_registers.level_limit*",
+    "u_registers.overload*",
+    "g_channel*.u_channel.u_level.level_copy*",
+    # Gates of the old cones of the nine changed read registers, which nothing
+    # reads once the copied cones drive those registers
+    "_149165_", "_149166_", "_149174_", "_149177_", "_149178_", "_149179_", "_149180_",
+    "_149181_", "_149182_", "_149183_", "_149184_", "_149185_", "_156771_", "_157610_",
+    "_157611_", "_157612_", "_157613_", "_157614_", "_157615_", "_157616_", "_157617_",
+    "_157618_", "_157680_", "_161502_", "_161503_", "_162247_", "rebuffer2290",
+    # Leaf buffers of the new registers, since the main group's leaves are full
+    "eco1_clock_*",
+    # Drivers of the patch's inputs that its repair resized, each moved by one
+    # site as it grew
+    "u_link_mod.access_address[14]$_DFFE_PP_", "rebuffer951",
+]
+reason = "the ECO adds the level-overload logic to release 1.0's routed layout and keeps every other cell in its place, size and clock"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -120,3 +140,19 @@ reason = "the response payload is held stable while its request is raised and is
 [[timing.offset]]
 name   = ["g_channel*.u_channel.u_capture.capture_word*", "g_channel*.u_channel.u_prbs.dither*", "g_channel*.u_channel.u_level.level*"]
 reason = "the modulator interface registers form the early group of the clk_mod tree, about 0.4 ns ahead of the main group at the slow corner, because input hold against the clock at the pin and the 2.4 ns output budget both gain from an earlier clock"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# Release 1.0's worst setup slack, +0.305 ns at the slow corner, may fall by
+# no more than the 8 ps by which the flow's timing and the sign-off's agree.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.297
+
+# Hold keeps the release's ECO margin of 0.01 ns
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
