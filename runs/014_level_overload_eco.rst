@@ -115,16 +115,34 @@ project's own checks on the ECO's database. Its verdict was as follows.
    PASS  routing      6 of 6 items passed, 2230 s
    PASS  lvs          12 of 12 items passed, 2593 s
    PASS  drc          3 of 3 items passed, 2802 s
+   PASS  rtl          7 of 7 items passed, 3304 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        3 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL goldcrest_dbe_eco1 (not signed off): 24 passed; failed: power, ir, parasitics, slack, clocks, goals, record; not applicable: rebuilt, levels, faults
 
 The frozen check held the ECO to release 1.0's final DEF with the classes of
 ``except`` in the configuration, and passed all seven kinds. Without the
 list it had found 29 start cells changed in placement (the 27 removed gates
 and two resized drivers, each moved one site) and 61 changes to the clock tree
-(the 53 new registers and 8 new leaf buffers).
+(the 53 new registers and 8 new leaf buffers). Its figures are 299 cells
+added, 27 removed, 3 resized, 2 moved and 807 nets rerouted.
 
-The sign-off's worst setup over both modes and all corners is +0.305 ns, as
-in the release, and its worst hold is -0.005 ns, in shift mode at the slow
-corner (below). The flow's worst setup after the ECO is +0.101 ns, on a
+The sign-off's worst slack per mode and corner is given in the table below
+as setup and hold in ns, against run 013's.
+
+============  =================  =================
+Mode, corner  Release 1.0        Release 1.1
+============  =================  =================
+func slow     +0.305 / +0.050    +0.305 / +0.041
+func typ      +1.760 / +0.099    +1.747 / +0.088
+func fast     +2.561 / +0.021    +2.553 / +0.023
+shift slow    +8.213 / +0.223    +8.220 / -0.005
+shift typ     +8.839 / +0.084    +8.848 / +0.010
+shift fast    +9.198 / +0.021    +9.204 / +0.012
+============  =================  =================
+ The flow's worst setup after the ECO is +0.101 ns, on a
 comparator path at the slow corner, which the sign-off reads above its worst,
 and its worst hold +0.020 ns. The flow's and the sign-off's figures differ
 here by more than the 8 ps of the release, which the partial parasitics of
