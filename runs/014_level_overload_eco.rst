@@ -142,7 +142,8 @@ shift slow    +8.213 / +0.223    +8.220 / -0.005
 shift typ     +8.839 / +0.084    +8.848 / +0.010
 shift fast    +9.198 / +0.021    +9.204 / +0.012
 ============  =================  =================
- The flow's worst setup after the ECO is +0.101 ns, on a
+
+The flow's worst setup after the ECO is +0.101 ns, on a
 comparator path at the slow corner, which the sign-off reads above its worst,
 and its worst hold +0.020 ns. The flow's and the sign-off's figures differ
 here by more than the 8 ps of the release, which the partial parasitics of
