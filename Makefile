@@ -544,6 +544,8 @@ SIGNOFF_NAME    := $(DESIGN)$(if $(ECO),_$(ECO))
 SIGNOFF_CONFIG  := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT     := build/signoff
 SIGNOFF_CORES   ?= 8
+# --release or --record, never both: the sign-off writes the record in a run
+# of its own, and a release run compares its figures with that record.
 SIGNOFF_FLAGS   ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES)

@@ -51,11 +51,20 @@ proc find_iterm {inst_name pin} {
     return $iterm
 }
 
+# Names as the release's database holds them. Its flattened names escape the
+# brackets of bus bits, as in g_channel\[0\].u_channel.u_level.level\[0\],
+# and the timer and the power tool find a cell or net of the parasitics and
+# netlists by that form alone. The patch gives plain names, which findInst and
+# findNet match to the escaped ones of the start.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # A reference is {new NET} or {pin INSTANCE PIN} of the start layout.
 proc resolve {reference} {
     lassign $reference kind name pin
     if {$kind eq "new"} {
-        set net [$::block findNet $name]
+        set net [$::block findNet [db_name $name]]
     } else {
         set net [[find_iterm $name $pin] getNet]
     }
@@ -77,7 +86,7 @@ foreach name $patch_nets {
     if {[$block findNet $name] ne "NULL"} {
         error "patch: net $name exists already"
     }
-    odb::dbNet_create $block $name
+    odb::dbNet_create $block [db_name $name]
 }
 
 set new_cells {}
@@ -91,7 +100,7 @@ set scan_twin [dict create {*}$scan_cells]
 set new_registers {}
 foreach {name master_name} $patch_registers {
     set master [$db findMaster [dict get $scan_twin $master_name]]
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     lappend new_cells $inst
     lappend new_registers $inst
 }
@@ -185,6 +194,7 @@ foreach inst $new_cells {
 # register, stays beside the register that the net already feeds, so that the
 # net gains no wire.
 set pinned {}
+set anchor_of [dict create]
 foreach inst $new_registers {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL" || ![dict exists $nets_before [$net getName]]} continue
@@ -193,11 +203,77 @@ foreach inst $new_registers {
         if {[dict exists $place $other] || [[$iterm getMTerm] getName] ne "D"} continue
         if {![[$other getMaster] isSequential]} continue
         dict set place $inst [centre $other]
+        dict set anchor_of $inst $other
         lappend pinned $inst
         puts $::report "[$inst getName] beside [$other getName]"
         break
     }
 }
+
+# The comparators of a channel, the gates whose inputs come from that
+# channel's copy registers and LEVEL_LIMIT alone, stay beside the copies, so
+# that each channel sends one flag to the registers' block instead of eight
+# level bits, and the limit's eight nets are the only others that cross the
+# die. Placed between the two, as the first layouts had them, the copied
+# gates, sized for synthesis's short wires, drove long wires themselves and
+# missed setup by 0.1 ns at the slow corner.
+set fanin_memo [dict create]
+proc fanin_registers {inst} {
+    if {[dict exists $::fanin_memo $inst]} {
+        return [dict get $::fanin_memo $inst]
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            lappend found start
+            continue
+        }
+        set source [$driver getInst]
+        if {$source in $::new_registers} {
+            lappend found [$source getName]
+        } elseif {[dict exists $::place $source]} {
+            lappend found {*}[fanin_registers $source]
+        } else {
+            lappend found start
+        }
+    }
+    set found [lsort -unique $found]
+    dict set ::fanin_memo $inst $found
+    return $found
+}
+
+set copies [dict create]
+foreach inst $pinned {
+    if {[regexp {^g_channel\\?\[(\d+)\\?\]\.u_channel\.u_level\.level_copy} [$inst getName] -> channel]} {
+        dict lappend copies $channel [dict get $place $inst]
+    }
+}
+set comparators 0
+foreach inst $new_cells {
+    if {$inst in $new_registers} continue
+    set channels {}
+    set other 0
+    foreach source [fanin_registers $inst] {
+        if {[regexp {^g_channel\\?\[(\d+)\\?\]\.u_channel\.u_level\.level_copy} $source -> channel]} {
+            lappend channels $channel
+        } elseif {![string match u_registers.level_limit* $source] && $source ne "start"} {
+            set other 1
+        }
+    }
+    set channels [lsort -unique $channels]
+    if {$other || [llength $channels] != 1} continue
+    set points [dict get $copies [lindex $channels 0]]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    dict set place $inst [list $x $y]
+    lappend pinned $inst
+    incr comparators
+}
+puts $report "comparators beside the copy registers of their channel: $comparators"
 
 proc neighbours {inst} {
     set found {}
@@ -303,9 +379,9 @@ foreach entry $patch_shared {
 }
 
 # The leaves of the main group are full, so the new registers are clocked
-# from leaf buffers of their own, in groups of at most eight that lie
-# together, each fed from the net that feeds the nearest leaf of the
-# register's own clock. Reset and scan enable take the nearest net with room.
+# from leaf buffers of their own, each fed from the net that feeds the
+# nearest leaf of the register's own clock. Reset and scan enable take the
+# nearest net with room.
 set clock_groups {}
 foreach entry $patch_shared {
     lassign $entry inst_name pin owners
@@ -313,7 +389,7 @@ foreach entry $patch_shared {
     set inst [find_inst $inst_name]
     if {$pin eq "CLK"} {
         lassign [centre $inst] x y
-        lappend clock_groups [list $inst $x $y [nearest $inst $owners ""]]
+        lappend clock_groups [list $inst $x $y $inst_name]
         set owner [nearest $inst $owners SCE]
         connect [find_iterm $inst_name SCE] [resolve [list pin $owner SCE]]
         puts $report "$inst_name SCE: net of $owner"
@@ -324,8 +400,102 @@ foreach entry $patch_shared {
     puts $report "$inst_name $pin: net of $owner"
 }
 
+# Groups of at most eight registers that lie within the span of a leaf of the
+# tree. The first layout grouped by count alone, and groups that took
+# registers of two channels 100 um apart gave 178 ps of clock slew at the
+# typical corner and 0.12 ns of extra skew. A group wider than the span splits
+# at its widest gap, and one with too many registers at its middle.
+set leaf_span [expr {40 * $dbu}]
+proc clock_groups_of {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {max($span_x, $span_y) > $::leaf_span}]
+    if {[llength $items] == 1 || (!$wide && [llength $items] <= $::fanout_limit)} {
+        return [list $items]
+    }
+    set index [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set cut [expr {[llength $sorted] / 2}]
+    if {$wide} {
+        set gap -1
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set step [expr {[lindex $sorted $i $index] - [lindex $sorted $i-1 $index]}]
+            if {$step > $gap} {
+                set gap $step
+                set cut $i
+            }
+        }
+    }
+    concat [clock_groups_of [lrange $sorted 0 $cut-1]] [clock_groups_of [lrange $sorted $cut end]]
+}
+
+# The net that a clock gate or the clock multiplexer drives above a clock net,
+# through buffers and inverters, with the parity of the inverters and the
+# number of stages on the way
+proc clock_root {net} {
+    set inversions 0
+    set stages 0
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            error "clock: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            incr inversions
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return [list [$net getName] [expr {$inversions % 2}] $stages]
+        }
+        incr stages
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# The leaf buffers of each group (early or main) by the root, polarity and
+# stages of their feed
+set group_leaves [dict create]
+set seen_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [dict exists $place $inst]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    set leaf_net [$clock getNet]
+    if {$leaf_net eq "NULL" || [dict exists $seen_leaves $leaf_net]} continue
+    dict set seen_leaves $leaf_net 1
+    set output [driver_of $leaf_net]
+    if {$output eq "NULL"} continue
+    set leaf_inst [$output getInst]
+    if {![string match sg13g2_buf_* [[$leaf_inst getMaster] getName]]} continue
+    set class [expr {[dict exists $early_nets $leaf_net] ? "early" : "main"}]
+    dict lappend group_leaves [list $class {*}[clock_root [[$leaf_inst findITerm A] getNet]]] $leaf_inst
+}
+
+# Each new leaf buffer drives its group from beside the leaf that shares its
+# feed, so it is of the tree's strong leaf size (sg13g2_buf_8) whatever that
+# leaf's size
+set leaf_buffer sg13g2_buf_8
 set index 0
-foreach group [group_by_place $clock_groups] {
+# Copies and the other new registers are grouped apart, since they take
+# leaves of different groups of the tree
+set copy_items {}
+set other_items {}
+foreach item $clock_groups {
+    if {[dict exists $anchor_of [lindex $item 0]]} {
+        lappend copy_items $item
+    } else {
+        lappend other_items $item
+    }
+}
+set groups {}
+foreach items [list $copy_items $other_items] {
+    if {[llength $items]} {
+        lappend groups {*}[clock_groups_of $items]
+    }
+}
+foreach group $groups {
     set sum_x 0
     set sum_y 0
     foreach item $group {
@@ -335,37 +505,61 @@ foreach group [group_by_place $clock_groups] {
     set centre_x [expr {$sum_x / [llength $group]}]
     set centre_y [expr {$sum_y / [llength $group]}]
 
-    # The leaf nearest the group's middle among those of its registers' own
-    # clock, so that the new leaf's feed wire stays short
-    set owner ""
+    # The leaf nearest the group's middle among all main-group leaves under
+    # the same root net, with the same polarity and number of stages, as the
+    # nearest leaf of its registers' own clock, whose feed net has room for
+    # one more load. The first layouts looked only at the leaves of the
+    # registers' own module, which for the copies of a channel's level word
+    # lay up to 700 um away.
+    #
+    # A copy of a level register is clocked as that register is, from the
+    # early group, whose leaves lie beside it. The main group's nearest leaf
+    # lay 650 um from channel 2's copies in the die's corner, and the early
+    # clock gives the comparators 0.4 ns more. The timing of its data input
+    # is then that of the level register beside it.
+    set first [lindex $group 0]
+    if {[dict exists $anchor_of [lindex $first 0]]} {
+        set own_leaf [[[dict get $anchor_of [lindex $first 0]] findITerm CLK] getNet]
+    } else {
+        set own [nearest [lindex $first 0] [dict get $main_owners [list [lindex $first 3] CLK]] ""]
+        set own_leaf [[[find_inst $own] findITerm CLK] getNet]
+    }
+    set class [expr {[dict exists $early_nets $own_leaf] ? "early" : "main"}]
+    set root [list $class {*}[clock_root [[[[driver_of $own_leaf] getInst] findITerm A] getNet]]]
+    set leaf_driver ""
     set owner_distance 0
-    foreach item $group {
-        foreach name [dict get $main_owners [list [[lindex $item 0] getName] CLK]] {
-            lassign [centre [find_inst $name]] x y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {$owner eq "" || $distance < $owner_distance} {
-                set owner $name
-                set owner_distance $distance
-            }
+    foreach candidate [dict get $group_leaves $root] {
+        set feed [[$candidate findITerm A] getNet]
+        if {[loads $feed] >= $fanout_limit} continue
+        lassign [centre $candidate] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$leaf_driver eq "" || $distance < $owner_distance} {
+            set leaf_driver $candidate
+            set owner_distance $distance
         }
     }
-    set leaf [[[[find_inst $owner] findITerm CLK] getNet] getName]
-    set leaf_output [driver_of [$block findNet $leaf]]
-    set leaf_driver [$leaf_output getInst]
+    if {$leaf_driver eq ""} {
+        error "clock: no leaf under [lindex $root 0] has a feed net with room"
+    }
     set feed [[$leaf_driver findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] eco1_clock_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] eco1_clock_$index]
     set net [odb::dbNet_create $block eco1_clock_net_$index]
     $net setSigType CLOCK
     connect [$buffer findITerm A] $feed
-    [$buffer findITerm [[$leaf_output getMTerm] getName]] connect $net
+    [$buffer findITerm X] connect $net
     foreach item $group {
         connect [[lindex $item 0] findITerm CLK] $net
     }
-    $buffer setLocation $centre_x $centre_y
+    # Beside the leaf that shares its feed, so that the feed net gains a pin
+    # and no wire: placed at the group's middle, the feed wires slowed every
+    # leaf on those nets by up to 40 ps at the slow corner, and the tree's
+    # skew grew from 0.582 to 0.615 ns
+    $buffer setLocation {*}[centre $leaf_driver]
     $buffer setPlacementStatus PLACED
     dict set place $buffer [centre $buffer]
     lappend new_cells $buffer
-    puts $report "[$buffer getName] ([[$buffer getMaster] getName]) beside [$leaf_driver getName] clocks [llength $group] registers"
+    puts $report "[$buffer getName] ($leaf_buffer) fed as [$leaf_driver getName] from [$feed getName]\
+        ([loads $feed] loads) clocks [llength $group] registers"
     incr index
 }
 

@@ -16,7 +16,11 @@ remove_fillers
 # The copied gates come sized for synthesis's short wires. They are sized,
 # buffered and moved here to the setup margin of the new logic, while the
 # cells and nets of release 1.0 are held, so that its paths keep their cells.
-set patch_setup_margin 0.6
+# The margin lies just above release 1.0's worst setup slack (+0.305 ns at the
+# slow corner), so that the new paths end above every path of the release. With
+# 0.6 ns, about 800 held paths of the release counted as misses, and repair
+# stopped after sizing a few cells with the new paths 0.14 ns short.
+set patch_setup_margin 0.35
 
 set new_cells [dict create]
 set stream [open $::env(NEW_CELLS)]
@@ -80,7 +84,9 @@ foreach name [dict keys $new_cells] {
 global_route -start_incremental
 set_opt_config {*}$::env(ECO_OPT_CONFIG)
 repair_design
-repair_timing -setup -setup_margin $patch_setup_margin
+# Repair moves no placed cell, as in the release's ECO stage: with moves it
+# shifted four held start cells by a site beside the cells that it grew.
+repair_timing -setup -setup_margin $patch_setup_margin {*}$::env(ECO_REPAIR_OPTIONS)
 foreach inst $held {
     $inst setDoNotTouch 0
 }
@@ -89,8 +95,105 @@ foreach net $held_nets {
 }
 
 # ----------------------------------------------------------------------------
+# Modulator outputs
+# ----------------------------------------------------------------------------
+
+# The new wires run beside the clock tree's trunk and the level registers'
+# output nets, and on the first layout that cost the modulator outputs 10 to
+# 15 ps of setup at the slow corner, all ports alike (runs/014). Release 1.0's
+# worst slack per port group and corner (run 013's sign-off; at the slow
+# corner doc/integration.rst section 5) may fall by 8 ps. This stage's timing
+# read 5 ps above the sign-off's on one such port, so the stage keeps the
+# whole 8 ps as a guard: a port below its group's release figure at a corner
+# gets the buffers of its worst path there sized up one step at a time, the
+# step that gains most first. Each sized cell is a start cell that the ECO
+# resizes.
+set port_floors {
+    func_slow    {mod_dither 0.337 mod_level 0.374}
+    func_typical {mod_dither 1.760 mod_level 1.780}
+    func_fast    {mod_dither 2.561 mod_level 2.581}
+}
+set port_guard 0.008
+
+proc port_path {port scene} {
+    find_timing_paths -to $port -path_delay max -scenes $scene
+}
+
+proc larger_size {master} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> function size]} {
+        return ""
+    }
+    set next [dict get {1 2 2 4 4 8 8 16 16 ""} $size]
+    expr {$next eq "" ? "" : "${function}_$next"}
+}
+
+proc repair_port {port scene floor report} {
+    for {set step 0} {$step < 4} {incr step} {
+        set path [port_path $port $scene]
+        set slack [get_property $path slack]
+        if {$slack >= $floor} return
+        set best ""
+        set best_slack $slack
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            set larger [larger_size $master]
+            if {$larger eq ""} continue
+            replace_cell $inst $larger
+            set trial [get_property [port_path $port $scene] slack]
+            replace_cell $inst $master
+            if {$trial > $best_slack} {
+                set best [list $inst $master $larger]
+                set best_slack $trial
+            }
+        }
+        if {$best eq ""} {
+            puts $report [format "%-13s %-16s %+.4f ns, no buffer to size" $scene [get_full_name $port] $slack]
+            return
+        }
+        lassign $best inst master larger
+        replace_cell $inst $larger
+        puts $report [format "%-13s %-16s %+.4f -> %+.4f ns: %s %s -> %s" $scene [get_full_name $port] $slack \
+            $best_slack [get_full_name $inst] $master $larger]
+    }
+}
+
+set_mode func
+set port_report [open $::env(REPORT_DIR)/port_repair.rpt w]
+dict for {scene groups} $port_floors {
+    foreach {group release} $groups {
+        set floor [expr {$release - 0.008 + $port_guard}]
+        puts $port_report [format "%-13s %s: release %+.3f ns, floor %+.3f ns" $scene $group $release $floor]
+        foreach port [get_ports ${group}*] {
+            repair_port $port $scene $floor $port_report
+        }
+    }
+}
+close $port_report
+
+# ----------------------------------------------------------------------------
 # Legal places and wires for what changed
 # ----------------------------------------------------------------------------
+
+# Repair's own legalising shifts neighbours of the cells that it grows by a
+# site (four start cells on the first layout of this stage). A start cell of
+# unchanged size goes back to its place, and the grown cells are legalised
+# around it below.
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+    }
+}
+puts "timing: $restored start cells back in their places"
 
 set changed_cells {}
 set locked {}

@@ -36,11 +36,17 @@ except = [
     "_149181_", "_149182_", "_149183_", "_149184_", "_149185_", "_156771_", "_157610_",
     "_157611_", "_157612_", "_157613_", "_157614_", "_157615_", "_157616_", "_157617_",
     "_157618_", "_157680_", "_161502_", "_161503_", "_162247_", "rebuffer2290",
-    # Leaf buffers of the new registers, since the main group's leaves are full
+    # Leaf buffers of the new registers, since the leaves of the tree are full
     "eco1_clock_*",
-    # Drivers of the patch's inputs that its repair resized, each moved by one
-    # site as it grew
-    "u_link_mod.access_address[14]$_DFFE_PP_", "rebuffer951",
+    # Start cells that the repair grew and that moved as they grew. The
+    # frozen placement counts a move, not a new size in place: the repair
+    # sized up 16 start cells (cells_resized), seven link registers that
+    # drive the patch and nine buffers of modulator outputs whose setup
+    # slack at a corner the new wires beside them took below release 1.0's.
+    "u_link_mod.access_address[12]$_DFFE_PP_", "u_link_mod.access_address[13]$_DFFE_PP_",
+    "u_link_mod.access_address[14]$_DFFE_PP_", "u_link_mod.access_write$_DFFE_PP_",
+    "u_link_mod.receive_state[0]$_DFFE_PP0P_", "u_link_mod.receive_state[1]$_DFFE_PP0P_",
+    "rebuffer711", "rebuffer713",
 ]
 reason = "the ECO adds the level-overload logic to release 1.0's routed layout and keeps every other cell in its place, size and clock"
 
@@ -155,4 +161,31 @@ min    = 0.297
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.010
+
+# The ECO's size against release 1.0's 105,000 logic cells and 122,000 nets.
+# It adds the 53 registers and 230 gates of the patch, their leaf buffers and
+# the buffers of its repair, under 0.5% of the cells; it removes only the 27
+# gates of the old cones; it resizes only drivers of the patch and buffers of
+# the modulator outputs, and moves only those of them that grew out of their
+# sites (the except list above); and it reroutes under 1% of the nets. The
+# working build of run 015 gave 437, 27, 16, 8 and 990.
+[[goal]]
+figure = "cells_added"
+max    = 500
+
+[[goal]]
+figure = "cells_removed"
+max    = 27
+
+[[goal]]
+figure = "cells_resized"
+max    = 16
+
+[[goal]]
+figure = "cells_moved"
+max    = 8
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1200
 
