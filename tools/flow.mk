@@ -22,4 +22,7 @@ export ECO_REPAIR_OPTIONS := -skip_cell_moves
 
 # The patch of an ECO is small, so its timing repair may spend area freely:
 # laypnr otherwise stops where 1% of the period costs more than 1.7% of area.
-export ECO_OPT_CONFIG := -area_per_period 20
+# At the normal effort it only sized cells on the patch's long wires and left
+# them 0.14 ns short; -effort high buffers them (146 buffers, new paths above
+# the release's worst).
+export ECO_OPT_CONFIG := -area_per_period 20 -effort high
