@@ -260,7 +260,7 @@ sign-off. Testbench runs are named by their ``test`` argument.
        revision and one unmapped address (0x0005 becomes 0x0007), and adds
        the test ``overload``.
      - The ECO's bench in its sign-off, every release run passing on the
-       patched copy (run 014).
+       patched copy (runs 014 and 015).
      - Release 1.1
    * - R22
      - A comparator on the level register's output loads the net that drives
@@ -269,8 +269,11 @@ sign-off. Testbench runs are named by their ``test`` argument.
      - Medium
      - The comparators read a copy of the level register, loaded from the same
        net and placed beside it, so that the port's path gains no load. The
-       port slack is judged by itself.
-     - ``make port-slack`` against the release's sign-off (run 014).
+       new wires still cost the ports 10 to 15 ps through coupling on the
+       tree's trunk and the level registers' nets (run 014), so the ECO's
+       timing stage sizes up the buffers of each port that falls below its
+       group's release figure. The port slack is judged by itself.
+     - ``make port-slack`` against the release's sign-off (runs 014 and 015).
      - Release 1.1
    * - R23
      - If the ECO configuration's synthesized netlist were the edited
@@ -286,9 +289,12 @@ sign-off. Testbench runs are named by their ``test`` argument.
      - Medium
      - The patch's own timing stage holds every start cell and net but the
        drivers of the patch's inputs, and the release's ECO stage may resize
-       start cells. The cells that change are listed under ``except`` by class
-       with their reason (two resized drivers in run 014).
-     - The ECO's sign-off check ``frozen`` and its figures (run 014).
+       start cells. Start cells that repair shifts without a new size go back
+       to their places. The cells that change are listed under ``except`` by
+       class with their reason (nine in run 015: four address registers and
+       five modulator output buffers), and goals bound the counts.
+     - The ECO's sign-off check ``frozen``, its figures and goals (runs 014 and
+       015).
      - Release 1.1
    * - R25
      - An ECO that leaves the old ID gates in place passes RTL simulation and
@@ -312,4 +318,4 @@ early group's offset, the insertion and skew at every corner, the hold-buffer
 area and the early group's 17 SRAM clock pins (R19). R11 needs routed
 slow-corner slack on the SRAM read paths, and R9 and R16 need global routing without
 overflow. R21 to R25 are covered by the ECO's bench, its own checks and its
-sign-off (run 014).
+sign-off (runs 014 and 015).

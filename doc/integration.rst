@@ -507,15 +507,23 @@ Ports, pins and pin order  Unchanged, checked by the ECO's sign-off
 Outline, LEF               Unchanged outline and pins. The LEF is written
                            again from the ECO's database, with the same pins
                            and obstructions.
-Power and grid             Unchanged grid. The ECO's power was not
-                           measured yet (run 014)
-Clocks                     Unchanged tree, with the new registers as sinks of
-                           ``clk_mod`` leaves that had room
+Power and grid             Unchanged grid. Power and static drop as the
+                           ECO's sign-off gives them in the README's
+                           release 1.1 table (run 015)
+Clocks                     Unchanged tree. The new registers hang on new
+                           leaf buffers fed as existing leaves: the level
+                           copies as the early group's, the others as the
+                           main group's. ``clk_mod`` skew 0.592 ns at the
+                           slow corner (0.582 ns in revision 0x01)
 Liberty views              Written again from the ECO's database. Port
                            arcs move as the next row says
-Modulator interface        Setup at the pins falls by 10 to 15 ps and hold
-                           rises by as much at the slow corner (run 014).
-                           Revision 0x02 is not signed off yet.
+Modulator interface        Nine output buffers behind ``mod_dither`` and
+                           ``mod_level`` are one size larger, so that no
+                           port group ends below its revision 0x01 setup
+                           slack by more than 8 ps at any corner; the
+                           output hold at the pins rises by up to 16 ps.
+                           The die-level interface check passes at three
+                           corners (run 015)
 Registers                  ID reads 0x4744_0502, and 0x0005 and 0x0006 are
                            mapped
 Scan                       16 chains. Chain 0 holds 1,025 flops and the

@@ -25,6 +25,7 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 012    4db3cad    5          sign-off    +0.305     0           +0.021     2      0          121,232     2,007,875
 013    4a23517    5          release     +0.305     0           +0.021     2      0          121,232     2,007,875
 014    06eb5f6    5          ECO         +0.305     0           -0.005            0          121,504     2,013,342
+015    8638bbc    5          release     +0.305     0           +0.020     0      0          121,642     2,014,898
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
@@ -37,7 +38,10 @@ flow's after the ECO, on the same parasitics. Runs 009 to 011 were built from
 the working tree on the way to commit ``ccf1ce1`` and differ from it in margins
 only, as ``009_eco_and_margins.rst`` lists. Run 007 is the record of the mutant draws. Run 014 is the level-overload ECO of
 release 1.1 on run 013's layout, with the sign-off's figures of its working
-build, and its hold is the shift-mode miss that its record lists. Overflow counts gcell edges
+build, and its hold is the shift-mode miss that its record lists. Run 015 is
+the clean ``make signoff`` of both releases, with the level-overload ECO's
+layout closed; its figures are the ECO's sign-off's, and its final DEF equals
+that of the working build of the same flow. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
 
 RTL freeze

@@ -15,3 +15,19 @@ goldcrest_dbe,setup_slack_ns,0.305027
 goldcrest_dbe,synth_cells,108320
 goldcrest_dbe,timed_endpoints,76667
 goldcrest_dbe,wire_length_um,5.51715e+06
+goldcrest_dbe_eco1,bench_channel_msps,75.0075
+goldcrest_dbe_eco1,bench_steady_end_ns,222404
+goldcrest_dbe_eco1,bench_steady_start_ns,22424.4
+goldcrest_dbe_eco1,cell_area_um2,2.0149e+06
+goldcrest_dbe_eco1,core_area_um2,4.56205e+06
+goldcrest_dbe_eco1,die_area_um2,4.73286e+06
+goldcrest_dbe_eco1,excepted_endpoints,390
+goldcrest_dbe_eco1,exceptions,16
+goldcrest_dbe_eco1,hold_slack_ns,0.019789
+goldcrest_dbe_eco1,max_delays_ns,6.666
+goldcrest_dbe_eco1,period_ns,6.666
+goldcrest_dbe_eco1,power_mw,219.866
+goldcrest_dbe_eco1,setup_slack_ns,0.304941
+goldcrest_dbe_eco1,synth_cells,108550
+goldcrest_dbe_eco1,timed_endpoints,76932
+goldcrest_dbe_eco1,wire_length_um,5.65043e+06
