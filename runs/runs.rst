@@ -26,6 +26,7 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 013    4a23517    5          release     +0.305     0           +0.021     2      0          121,232     2,007,875
 014    06eb5f6    5          ECO         +0.305     0           -0.005            0          121,504     2,013,342
 015    8638bbc    5          release     +0.305     0           +0.020     0      0          121,642     2,014,898
+016    54728e8    5          release     +0.305     0           +0.020     0      0          121,642     2,014,898
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
