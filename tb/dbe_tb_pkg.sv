@@ -112,10 +112,15 @@ package dbe_tb_pkg;
     int      samples [32];
     longint  cic_outputs [32];
     int      cycle;
+    // Half-band outputs beyond the 16-bit range before saturation, over the whole run
+    int      clipped_high;
+    int      clipped_low;
 
     function new(int taps [31]);
       halfband = taps;
       for (int i = 0; i < 29; i++) cic_taps[i] = comb_integrator_tap(i);
+      clipped_high = 0;
+      clipped_low = 0;
       clear();
     endfunction
 
@@ -145,7 +150,10 @@ package dbe_tb_pkg;
         accumulated = 0;
         for (int i = 0; i < 31; i++)
           if (cycle - i >= 0) accumulated += longint'(halfband[i]) * cic_outputs[(cycle - i) & 31];
-        sample = saturate16((accumulated + (longint'(1) << 28)) >>> 29);
+        accumulated = (accumulated + (longint'(1) << 28)) >>> 29;
+        if (accumulated > 32767) clipped_high++;
+        if (accumulated < -32768) clipped_low++;
+        sample = saturate16(accumulated);
       end
       cycle++;
     endfunction

@@ -344,7 +344,8 @@ module goldcrest_dbe_tb;
     STIMULUS_SAME,
     STIMULUS_TWO_STEP,
     STIMULUS_MODULATOR,
-    STIMULUS_CORRELATOR
+    STIMULUS_CORRELATOR,
+    STIMULUS_PULSES
   } stimulus_t;
 
   stimulus_t  stimulus = STIMULUS_RANDOM;
@@ -353,6 +354,8 @@ module goldcrest_dbe_tb;
   int         tone_step = 0;
   real        sine_table [4096];
   real        quantizer_weight = 256.0;
+  int         pulse_period = 54;
+  int         pulse_width = 38;
   bit [N-1:0] modulated = '1;
   int         round_trip = 19;
 
@@ -543,6 +546,17 @@ module goldcrest_dbe_tb;
           end
           STIMULUS_CORRELATOR:
             correlator_codes(c, p, cycle, next_word[c], first, second);
+          // Largest codes for pulse_width of every pulse_period samples, smallest otherwise,
+          // with a different alignment in each channel
+          STIMULUS_PULSES: begin
+            if ((8 * cycle + p + 11 * c) % pulse_period < pulse_width) begin
+              first = 4'd15;
+              second = 3'd7;
+            end else begin
+              first = 4'd0;
+              second = 3'd0;
+            end
+          end
           default: begin
             logic [6:0] raw;
             raw = 7'(next_random());
@@ -759,6 +773,11 @@ module goldcrest_dbe_tb;
   logic [31:0] read_data = '0;
   int          read_status = 0;
   bit          stale_response_allowed = 0;
+  // A read whose response the clk_bb side may still present before it sees a clk_mod reset
+  bit          late_response_allowed = 0;
+  logic [7:0]  late_tag = '0;
+  logic [15:0] late_address = '0;
+  int          late_responses = 0;
 
   // Request completion in clk_bb edges, as simulated with the nominal clocks
   localparam int WRITE_READY_EDGES = 9;
@@ -944,6 +963,12 @@ module goldcrest_dbe_tb;
     if (stale_response_allowed) begin
       stale_response_allowed = 1'b0;
       if (!read_waiting) return;
+    end
+    if (late_response_allowed && bb_negedges <= old_epoch_until && tag == late_tag &&
+        address == late_address) begin
+      late_response_allowed = 1'b0;
+      late_responses++;
+      return;
     end
     if (!read_waiting || tag != read_tag || address != read_address) begin
       fail($sformatf("unexpected read response %h (waiting %0d, tag %02h, address %04h)", word,
@@ -1345,6 +1370,9 @@ module goldcrest_dbe_tb;
     old_epoch_word = bb_out_valid === 1'b1;
     late_restart = bb_out_valid === 1'b1 && ready_policy == READY_NEVER;
     stale_response_allowed = bb_out_valid === 1'b1 && bb_out_resp === 1'b1;
+    late_response_allowed = read_waiting && !stale_response_allowed;
+    late_tag = read_tag;
+    late_address = read_address;
     if (read_waiting && !(bb_out_valid === 1'b1 && bb_out_resp === 1'b1)) read_waiting = 1'b0;
     request_open_read = 1'b0;
   endfunction
@@ -1725,6 +1753,8 @@ module goldcrest_dbe_tb;
   endtask
 
   task automatic run_reset_mod();
+    int          answered_before = 0;
+    int          late_before;
     int          gaps [5] = '{0, 1, 2, 4, 7};
     real         pulse_offsets [4] = '{0.5, 1.0, 2.5, 0.5};
     real         pulse_widths [4] = '{1.5, 4.0, 2.0, 5.0};
@@ -1770,6 +1800,23 @@ module goldcrest_dbe_tb;
     wait_ready(2000, ok);
     wait_bb(200);
     expect_read(REG_ID, {16'h4744, 8'(N), 8'h01});
+
+    // Read in flight at each clk_bb edge of its life: before its hand-over, between the
+    // acknowledge and the response, and with the response presented or taken
+    late_before = late_responses;
+    for (int k = 0; k < 24; k++) begin
+      send_read(REG_CHANNEL_ENABLE, ok);
+      wait_bb(k);
+      if (read_answered) answered_before++;
+      assert_mod_reset();
+      wait_mod(6);
+      release_mod_reset();
+      wait_ready(2000, ok);
+      wait_bb(100);
+      expect_read(REG_CHANNEL_ENABLE, 32'(2 ** N - 1));
+    end
+    $display("reads across rst_mod_n: %0d answered before it, %0d at the first clk_bb edges after it, %0d not answered",
+             answered_before, late_responses - late_before, 24 - answered_before - (late_responses - late_before));
 
     // Presented word across rst_mod_n
     ready_policy = READY_NEVER;
@@ -2406,6 +2453,7 @@ module goldcrest_dbe_tb;
   endtask
 
   task automatic run_level();
+    int clipped_before [N];
     play_vectors("level_sweep");
     play_vectors("dc_step");
 
@@ -2431,6 +2479,17 @@ module goldcrest_dbe_tb;
     wait_mod(800);
     tone_step = 102;
     wait_mod(300);
+
+    // Full-scale pulses, 38 of every 54 samples, which drive the half-band output to
+    // 34,851 before saturation, above the 26,621 that a steady input reaches
+    for (int c = 0; c < N; c++) clipped_before[c] = reference[c].clipped_high;
+    stimulus = STIMULUS_PULSES;
+    wait_mod(300);
+    stimulus = STIMULUS_TWO_STEP;
+    for (int c = 0; c < N; c++)
+      if (reference[c].clipped_high - clipped_before[c] < 10)
+        fail($sformatf("channel %0d: %0d half-band outputs above 32,767 in the pulse phase", c,
+                       reference[c].clipped_high - clipped_before[c]));
 
     // Level steps of 5 dB at the reset weight
     for (int c = 0; c < N; c++)

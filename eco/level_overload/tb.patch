@@ -21,17 +21,15 @@ diff -ru a/tb/dbe_tb_pkg.sv b/tb/dbe_tb_pkg.sv
 diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
 --- a/tb/goldcrest_dbe_tb.sv
 +++ b/tb/goldcrest_dbe_tb.sv
-@@ -344,7 +344,8 @@
-     STIMULUS_SAME,
+@@ -345,6 +345,7 @@
      STIMULUS_TWO_STEP,
      STIMULUS_MODULATOR,
--    STIMULUS_CORRELATOR
-+    STIMULUS_CORRELATOR,
-+    STIMULUS_LEVEL
+     STIMULUS_CORRELATOR,
++    STIMULUS_LEVEL,
+     STIMULUS_PULSES
    } stimulus_t;
  
-   stimulus_t  stimulus = STIMULUS_RANDOM;
-@@ -356,6 +357,14 @@
+@@ -359,6 +360,14 @@
    bit [N-1:0] modulated = '1;
    int         round_trip = 19;
  
@@ -46,7 +44,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
    function automatic bit dither_bit(int channel, int n);
      if (n < 0) return 1'b0;
      return dither_ring[channel][(n / 8) % CYCLE_RING][n % 8];
-@@ -495,11 +504,36 @@
+@@ -498,11 +507,36 @@
      end
    endfunction
  
@@ -83,17 +81,17 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
      if (stimulus == STIMULUS_CORRELATOR) begin
        bank_cycle_begin(cycle);
        for (int c = 0; c < N; c++) begin
-@@ -543,6 +577,9 @@
+@@ -546,6 +580,9 @@
            end
            STIMULUS_CORRELATOR:
              correlator_codes(c, p, cycle, next_word[c], first, second);
 +          STIMULUS_LEVEL:
 +            level_codes((cycle == pulse_cycle[c]) ? pulse_target[c] : level_target[c],
 +                        level_spread[c], p, first, second);
-           default: begin
-             logic [6:0] raw;
-             raw = 7'(next_random());
-@@ -1334,6 +1371,196 @@
+           // Largest codes for pulse_width of every pulse_period samples, smallest otherwise,
+           // with a different alignment in each channel
+           STIMULUS_PULSES: begin
+@@ -1359,6 +1396,196 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -290,7 +288,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
    // Resets
    // --------------------------------------------------------------------------
  
-@@ -1449,7 +1676,7 @@
+@@ -1477,7 +1704,7 @@
      release_mod_reset();
      release_bb_reset();
      wait_ready(400, ok);
@@ -299,7 +297,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1720,7 +1947,7 @@
+@@ -1748,7 +1975,7 @@
        wait_mod(100);
      end
      expect_read(REG_DROP_COUNT, 32'h0);
@@ -308,16 +306,16 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
      if (groups_seen < 100) fail($sformatf("only %0d groups seen", groups_seen));
    endtask
  
-@@ -1769,7 +1996,7 @@
+@@ -1799,7 +2026,7 @@
      release_mod_reset();
      wait_ready(2000, ok);
      wait_bb(200);
 -    expect_read(REG_ID, {16'h4744, 8'(N), 8'h01});
 +    expect_read(REG_ID, {16'h4744, 8'(N), 8'h02});
  
-     // Presented word across rst_mod_n
-     ready_policy = READY_NEVER;
-@@ -1802,7 +2029,7 @@
+     // Read in flight at each clk_bb edge of its life: before its hand-over, between the
+     // acknowledge and the response, and with the response presented or taken
+@@ -1849,7 +2076,7 @@
        assert_mod_reset();
        wait_mod(7);
        release_mod_reset();
@@ -326,7 +324,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
        wait_mod(100);
      end
      foreach (gaps[i]) begin
-@@ -1826,7 +2053,7 @@
+@@ -1873,7 +2100,7 @@
  
      // clk_mod stopped through the reset, after the delay registers held traffic
      unclocked_mod_reset();
@@ -335,7 +333,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
      wait_mod(150);
      if (groups_seen < 100) fail($sformatf("only %0d groups seen", groups_seen));
    endtask
-@@ -1873,7 +2100,7 @@
+@@ -1920,7 +2147,7 @@
                         offsets[i], value));
        end
        old_scratch = data;
@@ -344,7 +342,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
        expect_read(REG_CHANNEL_ENABLE, 32'(2 ** N - 1));
  
        // A weight
-@@ -2023,7 +2250,7 @@
+@@ -2070,7 +2297,7 @@
      link_write(REG_SCRATCH, 32'h8421_0f5a);
      expect_read(REG_SCRATCH, 32'h8421_0f5a);
      link_write(REG_ID, 32'h0);
@@ -353,7 +351,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
      link_write(REG_CHANNEL_ENABLE, 32'hffff_ffff);
      expect_read(REG_CHANNEL_ENABLE, 32'(2 ** N - 1));
      link_write(REG_CAPTURE_STATUS, 32'hffff_ffff);
-@@ -2038,14 +2265,14 @@
+@@ -2085,14 +2312,14 @@
      expect_read(channel_register(2, OFFSET_DELAY), 32'h0);
      link_write(channel_register(2, OFFSET_CAPTURE), 32'h0000_0002);
      expect_read(channel_register(2, OFFSET_CAPTURE), 32'h0);
@@ -370,7 +368,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
  
      // No-operation words start nothing
      inbound_queue.push_back(header(OP_NOP, 8'h11, REG_ID));
-@@ -2495,6 +2722,199 @@
+@@ -2554,6 +2781,199 @@
      end
    endtask
  
@@ -570,7 +568,7 @@ diff -ru a/tb/goldcrest_dbe_tb.sv b/tb/goldcrest_dbe_tb.sv
    // --------------------------------------------------------------------------
    // Main
    // --------------------------------------------------------------------------
-@@ -2564,8 +2984,12 @@
+@@ -2623,8 +3043,12 @@
        "gating":      run_gating();
        "correlator":  run_correlator();
        "scan":        run_scan();
