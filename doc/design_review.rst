@@ -9,9 +9,10 @@ The plan was checked case by case before design work began, and every fault
 that could be shown with a failing case was fixed in it. Findings R1 to R13 come
 from the review of the first plan, R14 and R15 from a second review of the
 changed plan, R16 from the trial synthesis that set the channel count to
-five, R17 to R20 from a review of the five-channel floorplan, and R21 to R25 from a
+five, R17 to R20 from a review of the five-channel floorplan, R21 to R25 from a
 reading of the level-overload change of release 1.1 against the documents and
-the RTL. The findings are given in the table below. Severity is high where
+the RTL, and R26 from a testbench run that cuts a read with a reset at every
+edge of its life. The findings are given in the table below. Severity is high where
 the block would give wrong data or fail a limit, medium where a margin or a
 corner case fails, and low where only the project's process is at risk.
 
@@ -291,8 +292,11 @@ sign-off. Testbench runs are named by their ``test`` argument.
        drivers of the patch's inputs, and the release's ECO stage may resize
        start cells. Start cells that repair shifts without a new size go back
        to their places. The cells that change are listed under ``except`` by
-       class with their reason (nine in run 015: four address registers and
-       five modulator output buffers), and goals bound the counts.
+       class with their reason, and goals bound the counts. In run 015 the
+       repair resized 16 start cells, seven link registers that drive the
+       patch and nine modulator output buffers; eight of them also moved,
+       six link registers and two buffers, and those eight are the start
+       cells on the list.
      - The ECO's sign-off check ``frozen``, its figures and goals (runs 014 and
        015).
      - Release 1.1
@@ -306,6 +310,19 @@ sign-off. Testbench runs are named by their ``test`` argument.
      - ``make ECO=eco1 equiv`` and the ECO's sign-off checks ``equiv`` and
        ``slack`` in CI.
      - Release 1.1
+   * - R26
+     - The interface document let a read cut by ``rst_mod_n`` complete only
+       if its response was on ``bb_out`` when the reset fell, but the
+       ``clk_bb`` side learns of the reset two edges later and can present
+       a waiting response in between. A sweep of the reset over a read's
+       life found one such response.
+     - Low
+     - The document gives the two-edge window for a response as it does for
+       words of the FIFO (interface document, sections 7.2 and 7.3), and the
+       testbench counts a response in that window as completing its read.
+       The RTL is unchanged.
+     - Testbench run ``test=reset_mod`` (run 017).
+     - Release 1.1
 
 2 Coverage by stage
 ===================
@@ -318,4 +335,5 @@ early group's offset, the insertion and skew at every corner, the hold-buffer
 area and the early group's 17 SRAM clock pins (R19). R11 needs routed
 slow-corner slack on the SRAM read paths, and R9 and R16 need global routing without
 overflow. R21 to R25 are covered by the ECO's bench, its own checks and its
-sign-off (runs 014 and 015).
+sign-off (runs 014 and 015), and R26 by the testbench of both releases
+(run 017).

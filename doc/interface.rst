@@ -494,7 +494,10 @@ with a wrong address or data. The request and response payload registers are
 not reset, and they are loaded only with a new request or response after any
 flush has finished. A response word already presented on ``bb_out`` when
 ``rst_mod_n`` is asserted is delivered like any presented word, and its read
-counts as completed. The sender must therefore resend any request whose
+counts as completed. So is a response that the ``clk_bb`` side presents at the
+first two ``clk_bb`` edges after ``rst_mod_n`` falls, before its synchronizer
+shows the reset, as with words loaded from the FIFO in that window
+(section 7.2). The sender must therefore resend any request whose
 completion it did not see, once ``bb_in_ready`` is high again. A word offered on
 ``bb_in`` from the first cycle after a reset ends is accepted at the first edge
 at which ``bb_in_ready`` is high.
@@ -520,7 +523,9 @@ CAL_CTRL written during a period           Section 4.3. The accumulators are not
 DROP_COUNT written in a cycle with a drop  The clear wins and that drop is not counted.
 OVERLOAD cleared in the cycle a flag sets  The set wins and the flag stays set (section 4.5).
 LEVEL_LIMIT written while levels flow      Applies from the edge after the write (section 4.5).
-Request in flight across either reset      Not completed, applied intact or not at all (section 7.3).
+Request in flight across either reset      Not completed, applied intact or not at all. A response presented
+                                           by the second ``clk_bb`` edge after ``rst_mod_n`` falls completes
+                                           its read (section 7.3).
 FIFO full at a group's first word          The group is dropped whole (section 5.3).
 Read response and sample words             The response is sent only between groups (section 5.3).
 A second request before completion         Not accepted, because ``bb_in_ready`` is low.
