@@ -78,9 +78,9 @@ from run 014's attempts a to g.
      - Start cells of unchanged size that repair shifted go back to their
        places; the frozen list names only moved cells
      - 8 start cells moved, 16 resized
-     - laypnr's repair shifts the neighbours of the cells that it grows even
-       with ``-skip_cell_moves``; the frozen placement counts moves, and names
-       of cells sized in place matched no change.
+     - The repair shifts the neighbours of the cells that it grows even
+       when it is told to move no placed cell; the frozen placement counts
+       moves, and names of cells sized in place matched no change.
 
 Why the modulator outputs lost slack
 ------------------------------------

@@ -27,6 +27,7 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 014    06eb5f6    5          ECO         +0.305     0           -0.005            0          121,504     2,013,342
 015    8638bbc    5          release     +0.305     0           +0.020     0      0          121,642     2,014,898
 016    54728e8    5          release     +0.305     0           +0.020     0      0          121,642     2,014,898
+017    5539089    5          function
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
@@ -42,7 +43,9 @@ release 1.1 on run 013's layout, with the sign-off's figures of its working
 build, and its hold is the shift-mode miss that its record lists. Run 015 is
 the clean ``make signoff`` of both releases, with the level-overload ECO's
 layout closed; its figures are the ECO's sign-off's, and its final DEF equals
-that of the working build of the same flow. Overflow counts gcell edges
+that of the working build of the same flow. Run 017 adds tests to the
+testbench and runs the function group of both releases on the layouts of
+run 015; it times nothing. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
 
 RTL freeze
