@@ -174,6 +174,12 @@ release 1.1's proved 2 and 2 equivalent and set one aside. The draws are the
 same before and after, because they depend on the RTL alone. What stays
 uncovered is the level guard alone, in both configurations.
 
+The draws with seeds 2 and 3 of ``runs/007_mutant_draws.rst`` were run
+again on release 1.0 with the new testbench (``signoff run ... --only mutants
+--seed 2`` and ``--seed 3``, each with its own ``--out``). They give run 007's
+figures: seed 2 catches 29 of 30 and 20 of 20 with mutant 29 surviving, and
+seed 3 catches 28 of 30 and 18 of 20 with mutants 0, 2, 91 and 99 surviving.
+
 The bench figures came out as recorded (``bench_channel_msps`` 75.007,
 ``bench_steady_start_ns`` 22,424 and ``bench_steady_end_ns`` 222,404 in both
 configurations), so ``runs/signoff.csv`` was not renewed.
@@ -181,8 +187,6 @@ configurations), so ``runs/signoff.csv`` was not renewed.
 Checks and gaps
 ===============
 
-- The seed-2 and seed-3 draws of ``runs/007_mutant_draws.rst`` were not run
-  again on the new testbench.
 - The unreachability of the level guard is the arithmetic above, not a
   machine proof; the sign-off's proof did not decide it.
 - The layout, timing and the rest of the sign-off were not run again: no RTL,
