@@ -12,14 +12,21 @@ RELEASE_RTL     := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort
 
 # ECO=eco1 builds release 1.1, the ECO on release 1.0's layout, in a folder
 # of its own from patched copies of the RTL (section "Release 1.1" below).
+# LP=1 builds release 1.2, a new layout of revision 0x02 with clock gating
+# for power, from copies with the ECO's patches and its own (section
+# "Release 1.2" below).
 ECO             ?=
+LP              ?=
 ECO_NAME        := level_overload
-ifeq ($(ECO),)
-RTL_FILES       ?= $(RELEASE_RTL)
-BUILD           := build/$(DESIGN)
-else
+ifneq ($(ECO),)
 BUILD           := build/$(DESIGN)_$(ECO)
 RTL_FILES       := $(addprefix $(BUILD)/src/,$(RELEASE_RTL))
+else ifneq ($(LP),)
+BUILD           := build/$(DESIGN)_lp
+RTL_FILES       := $(addprefix $(BUILD)/src/,$(RELEASE_RTL))
+else
+RTL_FILES       ?= $(RELEASE_RTL)
+BUILD           := build/$(DESIGN)
 endif
 
 # ----------------------------------------------------------------------------
@@ -118,6 +125,12 @@ VIEW_SPEF_fast    ?= $(BUILD)/final/$(DESIGN)_fast.spef
 VIEW_CORNER_SPEFS := $(sort $(VIEW_SPEF_slow) $(VIEW_SPEF_typical) $(VIEW_SPEF_fast))
 VIEW_SPEFS      := $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_CORNER_SPEFS)))
 FLOW_SETTINGS   := flow/settings.tcl flow/common.tcl
+
+# Release 1.2's settings follow the release's and change only what they name.
+ifneq ($(LP),)
+export FLOW_SETTINGS_LP := flow/settings_lp.tcl
+FLOW_SETTINGS   += $(FLOW_SETTINGS_LP)
+endif
 
 # Committed inputs count by their content. Each has a checksum file that is
 # rewritten only when the checksum changes, and the stages depend on these
@@ -512,7 +525,7 @@ check-views-fault: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_NETLIST) $(FINAL
 # Modulator views and die-level timing
 # ----------------------------------------------------------------------------
 
-DIE_DIR         := $(if $(ECO),$(BUILD)/die,build/die)
+DIE_DIR         := $(if $(ECO)$(LP),$(BUILD)/die,build/die)
 SDC_DIE         := constraints/die.sdc
 MODULATOR_VIEWS := $(DIE_DIR)/views
 LATE_VIEWS      := $(DIE_DIR)/faults/late_views
@@ -540,7 +553,7 @@ clean:
 # Sign-off and continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF_NAME    := $(DESIGN)$(if $(ECO),_$(ECO))
+SIGNOFF_NAME    := $(DESIGN)$(if $(ECO),_$(ECO))$(if $(LP),_lp)
 SIGNOFF_CONFIG  := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT     := build/signoff
 SIGNOFF_CORES   ?= 8
@@ -548,6 +561,7 @@ SIGNOFF_CORES   ?= 8
 # of its own, and a release run compares its figures with that record.
 SIGNOFF_FLAGS   ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES)
 
 .PHONY: signoff ci ci-steps ci-eco1 ci-eco1-equiv ci-eco1-signoff ci-model ci-function ci-place ci-floorplan ci-early ci-flow ci-layout ci-eco \
@@ -557,11 +571,35 @@ signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_
 # make itself. The view checks compare with its port slacks, so they follow.
 # Release 1.0 first, then the ECO of release 1.1 on its layout, so that
 # make signoff passes only if both pass.
-signoff: gds eco-reports eco-rerun views check-floorplan equiv scan-sim four-state check-hold check-clocks \
-         sram-slack die-check die-check-fault
+# Release 1.0 first, then the ECO of release 1.1 on its layout, then the new
+# layout of release 1.2, so that make signoff passes only if all three pass.
+# Each has a target of its own, which builds what it needs.
+.PHONY: signoff-release signoff-1.0 signoff-1.1 signoff-1.2
+
+signoff-release: gds eco-reports eco-rerun views check-floorplan equiv scan-sim four-state check-hold check-clocks \
+         sram-slack die-check die-check-fault $(if $(LP),equiv-lp check-clocks-trial)
 	$(signoff_run) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/timing
-	$(if $(ECO),$(MAKE) port-slack port-slack-fault,$(ECO_MAKE) signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)")
+	$(if $(ECO),$(MAKE) port-slack port-slack-fault)
+	$(if $(LP),$(MAKE) port-change)
+
+ifeq ($(ECO)$(LP),)
+signoff:
+	$(MAKE) signoff-1.0
+	$(MAKE) signoff-1.1
+	$(MAKE) signoff-1.2
+else
+signoff: signoff-release
+endif
+
+signoff-1.0:
+	$(MAKE) ECO= LP= signoff-release
+
+signoff-1.1: gds
+	$(ECO_MAKE) signoff-release SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)"
+
+signoff-1.2:
+	$(LP_MAKE) signoff-release SIGNOFF_FLAGS="$(LP_SIGNOFF_FLAGS)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -654,7 +692,7 @@ ci-eco1-signoff: ci-eco1
 # ----------------------------------------------------------------------------
 
 CHECK_DB        := $(FINAL_DB)
-VERIF           := $(if $(ECO),$(BUILD)/verif,build/verif)
+VERIF           := $(if $(ECO)$(LP),$(BUILD)/verif,build/verif)
 
 include tools/check.mk
 
@@ -715,3 +753,43 @@ eco1: gds
 
 signoff-eco1: gds
 	$(ECO_MAKE) signoff
+
+# ----------------------------------------------------------------------------
+# Release 1.2, a new layout of revision 0x02 for power
+# ----------------------------------------------------------------------------
+
+# The function is release 1.1's. Its RTL is release 1.0's with the ECO's
+# patches and then the clock gates of lp/rtl.patch, applied to copies in the
+# build's own folder; the testbench and model are the ECO's copies. The flow
+# is release 1.0's, with the settings of flow/settings_lp.tcl.
+LP_DIR          := lp
+LP_BUILD        := build/$(DESIGN)_lp
+LP_SRC          := $(LP_BUILD)/src
+LP_PATCHES      := $(LP_DIR)/rtl.patch
+LP_SOURCES      := $(LP_SRC)/patched
+LP_MAKE         := $(MAKE) LP=1
+
+.PHONY: lp lp-sources
+
+lp-sources: $(LP_SOURCES)
+
+$(LP_SOURCES): $(RELEASE_RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES) $(LP_PATCHES)
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r rtl tb model $(LP_SRC)/
+	for patch in $(ECO_PATCHES) $(LP_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; done
+	touch $@
+
+ifneq ($(LP),)
+$(call src,$(RTL_FILES)): $(LP_SOURCES)
+endif
+
+lp:
+	$(LP_MAKE) gds
+
+# The modulator outputs' worst slack by group and corner against release
+# 1.1's, reported without a bar, since a new clock tree moves the early group
+# by more than an ECO may
+.PHONY: port-change
+
+port-change: scripts/port_slack.py
+	python3 scripts/port_slack.py --release $(ECO_TIMING) --eco $(SIGNOFF_OUT)/$(DESIGN)_lp/timing --report-only

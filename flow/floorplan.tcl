@@ -133,6 +133,13 @@ if {$core_width < $row_need} {
 set core_width  [snap_up $core_width $site_width]
 set core_height [snap_up [expr {($core_width + $margin_x) / $aspect_ratio - $margin_y}] $row_height]
 
+# A later layout of the block may keep an earlier one's core, so that it
+# drops into the same place on the die; the utilization then follows its
+# cell area.
+if {[info exists core_outline]} {
+    lassign $core_outline core_width core_height
+}
+
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

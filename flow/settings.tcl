@@ -90,3 +90,13 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_scale           {slow 1.12 typical 1.00 fast 0.88}
 set eco_hold_margin    0.01
 set eco_setup_margin   0.0
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.2's build names a file of its own settings, which replace only
+# those that it sets.
+if {[info exists ::env(FLOW_SETTINGS_LP)]} {
+    source $::env(FLOW_SETTINGS_LP)
+}

@@ -43,19 +43,27 @@ def main():
     parser.add_argument("--eco", required=True, help="sign-off timing folder of the ECO")
     parser.add_argument("--ports", nargs="+", default=["mod_dither", "mod_level"])
     parser.add_argument("--allowed-ns", type=float, default=0.008)
+    parser.add_argument("--report-only", action="store_true",
+                        help="give the change without a bar, for a new layout of the same function")
     args = parser.parse_args()
 
     failed = False
-    print(f"{'corner':18s} {'ports':12s} {'check':6s} {'release':>9s} {'eco':>9s} {'change':>8s}")
+    print(f"{'corner':18s} {'ports':12s} {'check':6s} {'before':>9s} {'after':>9s} {'change':>8s}")
     for corner in CORNERS:
         release = worst_slacks(f"{args.release}/func/{corner}/sta.tsv", args.ports)
         eco = worst_slacks(f"{args.eco}/func/{corner}/sta.tsv", args.ports)
         for key in sorted(release):
             change = eco[key] - release[key]
-            verdict = "FAIL" if change < -args.allowed_ns else "ok"
+            if args.report_only:
+                verdict = ""
+            else:
+                verdict = "FAIL" if change < -args.allowed_ns else "ok"
             failed |= verdict == "FAIL"
             print(f"{corner:18s} {key[0]:12s} {key[1]:6s} {release[key]:+9.3f} {eco[key]:+9.3f} "
                   f"{change:+8.3f} {verdict}")
+    if args.report_only:
+        print("port-slack: change reported, without a bar")
+        return
     if failed:
         print(f"port-slack: FAILED, a port group lost more than {args.allowed_ns} ns")
         sys.exit(1)
