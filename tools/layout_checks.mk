@@ -5,7 +5,7 @@
 # Needs FINAL_DB, FINAL_DEF, CHECK_DIR, CHECK_THREADS, CHECK_PARASITICS and
 # LAYOUT_CHECK_INPUTS from the Makefile, so it is included after them.
 
-.PHONY: check-hold check-clocks sram-slack check-hold-fault check-clocks-fault
+.PHONY: check-hold check-clocks check-clocks-trial sram-slack check-hold-fault check-clocks-fault
 
 # Script $(1) in mode $(2) on the final database, with the log $(3) and its
 # reports beside it, after the swaps of file $(4), if one is given. Each mode
@@ -13,7 +13,7 @@
 # arrival can be set for one mode only in a session. STA-9719 (a cell in the
 # libraries of several corners) is kept out of the console only, because each
 # scene times with its own corner's libraries.
-layout_check = mkdir -p $(dir $(3)); MODE=$(2) DB=$(FINAL_DB) $(CHECK_PARASITICS) CELL_SWAPS=$(4) \
+layout_check = mkdir -p $(dir $(3)); MODE=$(2) DB=$(or $(5),$(FINAL_DB)) $(or $(6),$(CHECK_PARASITICS)) CELL_SWAPS=$(4) \
     REPORT_DIR=$(dir $(3)) THREADS=$(CHECK_THREADS) laypnr -exit -no_splash -threads $(CHECK_THREADS) -log $(3) \
     $(1) > /dev/null; status=$$?; \
     grep -Ev "^\[INFO|^\[WARNING STA-9719|^generated-by|^(read|wrote) .* generated-by" $(3); test $$status = 0
@@ -26,6 +26,14 @@ check-hold: $(LAYOUT_CHECK_INPUTS) scripts/check_hold.tcl
 check-clocks: $(LAYOUT_CHECK_INPUTS) scripts/check_clocks.tcl
 	failed=0; for mode in func shift; do \
 	    $(call layout_check,scripts/check_clocks.tcl,$$mode,$(CHECK_DIR)/clocks_$$mode.log) || failed=1; \
+	done; test $$failed = 0
+
+# The clock trees of the placed database, with wires estimated from the
+# placement, before the layout goes on to routing
+check-clocks-trial: $(CTS_DB) scripts/load_layout.tcl scripts/check_clocks.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	failed=0; for mode in func shift; do \
+	    $(call layout_check,scripts/check_clocks.tcl,$$mode,$(CHECK_DIR)/trial/clocks_$$mode.log,,$(CTS_DB),PARASITICS=placement) \
+	        || failed=1; \
 	done; test $$failed = 0
 
 sram-slack: $(LAYOUT_CHECK_INPUTS) scripts/sram_slack.tcl
