@@ -11,8 +11,10 @@ from the review of the first plan, R14 and R15 from a second review of the
 changed plan, R16 from the trial synthesis that set the channel count to
 five, R17 to R20 from a review of the five-channel floorplan, R21 to R25 from a
 reading of the level-overload change of release 1.1 against the documents and
-the RTL, and R26 from a testbench run that cuts a read with a reset at every
-edge of its life. The findings are given in the table below. Severity is high where
+the RTL, R26 from a testbench run that cuts a read with a reset at every
+edge of its life, and R27 to R32 from a reading of release 1.2's power change
+against the documents, the RTL, the flow and release 1.1's per-instance
+power. The findings are given in the table below. Severity is high where
 the block would give wrong data or fail a limit, medium where a margin or a
 corner case fails, and low where only the project's process is at risk.
 
@@ -323,6 +325,73 @@ sign-off. Testbench runs are named by their ``test`` argument.
        The RTL is unchanged.
      - Testbench run ``test=reset_mod`` (run 017).
      - Release 1.1
+   * - R27
+     - A clock gate that is shut while its registers' reset is asserted
+       leaves them at their power-up values in a simulation from a random
+       start, since the reset acts only at its falling edge there. The
+       weights' enable is 0 throughout reset.
+     - High
+     - Every new gate whose registers have a reset takes ``~rst_n`` into its
+       enable, as the correlator bank's gate does. The packer's lanes have no
+       reset.
+     - The sign-off's netlist simulation from random starts on release 1.2's
+       synthesized and final netlists (check ``gatesim``, run 019).
+     - Release 1.2
+   * - R28
+     - Release 1.1 leaves 8 ps of ``clk_mod`` skew, and a gate adds 0.22 to
+       0.29 ns at the slow corner, so gated branches that are not matched to
+       the others break the 0.6 ns limit.
+     - High
+     - The tree is derived again with the gates (specification, section
+       13.2), every gate takes the free-running clock so that no register
+       sits behind two gates, and the clock check runs on a trial tree
+       before routing.
+     - ``make LP=1 check-clocks-trial`` on the placed trial tree and ``make
+       LP=1 check-clocks`` on the final database, three corners each (run
+       019).
+     - Release 1.2
+   * - R29
+     - ``make port-slack`` fails any loss above 8 ps against release 1.1,
+       which a new tree cannot hold, since the modulator outputs launch from
+       the early group.
+     - Medium
+     - The ports are judged by the sign-off's port budgets and by ``make
+       die-check``, and ``make LP=1 port-change`` reports the change per
+       corner without a bar.
+     - The sign-off's check ``slack`` and ``make LP=1 die-check`` on release
+       1.2 (run 019).
+     - Release 1.2
+   * - R30
+     - The unit breakdown must come from the per-instance power with the
+       delay lines as a unit of their own, and the modulator input
+       registers, which load every cycle, are no candidate.
+     - Low
+     - ``scripts/power_breakdown.py`` assigns every instance, flat-named gates
+       by the registers that they feed, with the delay lines and capture
+       memories apart.
+     - The analysis record (run 018).
+     - Release 1.2
+   * - R31
+     - An outline derived again at 62% from revision 0x02's larger cell area
+       exceeds the locked die-area bound, which release 1.0's outline meets by
+       138 um2.
+     - High
+     - Release 1.2 keeps release 1.0's core (``core_outline`` in
+       ``flow/settings_lp.tcl``), and its utilization follows its own cell
+       area.
+     - The sign-off's die area on release 1.2 and ``make LP=1
+       check-floorplan`` (run 019).
+     - Release 1.2
+   * - R32
+     - Gating the half-band's pipeline registers by phase would change what
+       they hold while a channel is disabled, so the first sample after the
+       channel is enabled again would differ from revision 0x02's.
+     - High
+     - The pipeline keeps the channel clock; only the tap lines, whose
+       gated and multiplexed forms load in the same cycles, are gated.
+     - The equivalence proof of release 1.2's netlist against release 1.1's
+       RTL (``make LP=1 equiv-lp``, run 019).
+     - Release 1.2
 
 2 Coverage by stage
 ===================
@@ -335,5 +404,6 @@ early group's offset, the insertion and skew at every corner, the hold-buffer
 area and the early group's 17 SRAM clock pins (R19). R11 needs routed
 slow-corner slack on the SRAM read paths, and R9 and R16 need global routing without
 overflow. R21 to R25 are covered by the ECO's bench, its own checks and its
-sign-off (runs 014 and 015), and R26 by the testbench of both releases
-(run 017).
+sign-off (runs 014 and 015), R26 by the testbench of both releases
+(run 017), R30 by the analysis record (run 018) and R27 to R29, R31 and R32
+by release 1.2's layout, own checks and sign-off (run 019).

@@ -833,3 +833,99 @@ asynchronous resets are held inactive, the memory enables are forced low, and
 the clock multiplexers select ``clk_scan`` at both tree roots. In the RTL
 ``scan_out`` is tied low, and the stitching connects the last flop of each chain
 to its port. ``scan_en`` reaches every scan flop through a buffer tree.
+
+13 Release 1.2: clock gating and power
+======================================
+
+Release 1.2 is a new layout of revision 0x02 with the same function, ports,
+outline and pins as release 1.1, built to draw at most 197.9 mW on the
+workload at the typical corner, 10% below release 1.1's 219.9 mW. The
+breakdown of release 1.1's power (run 018) puts 72% of it in the flops' clock
+pins and the clock trees, most of which is spent on registers that hold their
+value through a multiplexer. Release 1.2 gives those registers clock gates.
+
+13.1 Clock gates
+----------------
+
+The gates are ``dbe_clock_gate`` around ``sg13g2_slgcp_1``, with the test
+enable on ``scan_en``, as in release 1.1. They are added by a patch of their
+own, ``lp/rtl.patch``, applied after the level-overload patch. Every gate whose
+registers have a reset takes ``~rst_n`` into its enable, so that it is open
+while the reset is asserted. A simulation from a random start applies an
+asynchronous reset only at its falling edge, and a register behind a shut
+gate would keep its power-up value. The new gates are listed in the table
+below, with the share of workload cycles in which each is open.
+
+=============================  =====  ======  ==========================================  =====
+Gate                           Count  Flops   Enable                                      Open
+=============================  =====  ======  ==========================================  =====
+Half-band odd line             5      420     Channel enable and ``decim_phase``          0.500
+Half-band even line            5      224     Channel enable and not ``decim_phase``      0.500
+Correlator weights             5      96      Weight write or end of period               0.000
+Written registers              1      165     Write strobe                                0.000
+Packer lanes                   4      80      Sample valid, taking, sample time k         0.125
+=============================  =====  ======  ==========================================  =====
+
+The line gates take the free-running clock, not the channel's gated clock,
+and the channel enable is part of their enable, so that no register sits
+behind two gates in series. Each gate stands for exactly the enable of the
+registers behind it, and the hold multiplexers go. The half-band's pairs,
+centre tap and partial sums are read only every second cycle too, but they
+keep the channel clock. Revision 0x02 holds the whole half-band state while a
+channel is disabled, and gating the pipeline by phase would change the values
+held there, so the first sample after the channel is enabled again would
+differ.
+
+13.2 Clock tree with gates
+--------------------------
+
+A gate is a sink of the tree above it and the root of a subtree below it. In
+the layout each gate sits at the depth of the main group less its subtree's
+delay, so that the gated registers arrive with the ungated ones, and the
+gate's own delay, 0.22 to 0.29 ns at the slow corner, lies inside that
+subtree delay. At the slow corner the
+new gates' clock pins arrive at 1.54 to 1.81 ns, and their registers at 2.27
+to 2.34 ns, inside the main group's 2.23 to 2.38 ns. The skew budget of
+section 9.2 holds unchanged:
+
+.. code-block:: text
+
+   skew = early offset + main spread / 2 + early spread / 2
+        = 0.4 + 0.15 / 2 + 0.10 / 2 = 0.53 ns      limit 0.6 ns
+
+The trial tree of the placed database, with wires estimated from the
+placement, gave 0.566 ns at the slow corner (``make LP=1 check-clocks-trial``)
+and the final layout 0.516 ns (``make LP=1 check-clocks``). A gate's clock
+arrives 0.5 to 0.8 ns ahead of its registers, so its enable has that much less
+time than a register path. The enables come from one register through one or
+two gates (``decim_phase``, the write strobe, the packer's sample time), and
+the worst setup slack at a new gate's enable is +1.23 ns at the slow corner.
+The clock-gating checks are part of the sign-off's slack check in both modes.
+
+The leaf clusters may hold up to 20 sinks instead of release 1.0's 8
+(``cts_cluster_size``), to take leaf buffers out of the tree. The tree builder
+still found 1,979 leaves against 2,005, so the count is not what bounds the
+clusters in this placement, and the tree's saving comes from the gates.
+
+13.3 Power
+----------
+
+The power before and after is given in the table below, from the sign-off's
+figures at the typical corner on the workload (run 019).
+
+==========================  ===========  ===========
+Figure                      Release 1.1  Release 1.2
+==========================  ===========  ===========
+Total                       219.87 mW    196.83 mW
+Flip-flops                  122.91 mW    109.96 mW
+Clock buffers               35.38 mW     31.24 mW
+Repair buffers              9.33 mW      4.79 mW
+Other logic                 35.80 mW     34.36 mW
+SRAM macros                 15.24 mW     15.25 mW
+==========================  ===========  ===========
+
+The outline is release 1.0's (``core_outline`` in ``flow/settings_lp.tcl``).
+Derived again at 62% from revision 0x02's cell area it would exceed the
+specification's die-area bound, and the smaller cell area of release 1.2 puts
+the placed utilization at 61.5%, inside the floorplan check's window of 61 to
+70%.
