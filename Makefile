@@ -620,7 +620,7 @@ ci:
 	    cat $(CI_TIMES); echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 ci-steps: ci-model ci-function ci-floorplan ci-early ci-layout ci-eco ci-equiv ci-simulation ci-checks ci-faults \
-          ci-views ci-die ci-eco1-equiv ci-eco1-signoff
+          ci-views ci-die ci-eco1-equiv ci-eco1-signoff ci-lp-floorplan ci-lp-early ci-lp-equiv ci-lp-signoff
 
 ci-model:
 	@$(call timed,model,python3 model/check.py --quick)
@@ -686,6 +686,34 @@ ci-eco1-equiv: ci-eco1
 ci-eco1-signoff: ci-eco1
 	@$(call timed,eco1 sign-off,signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO_BUILD) -j $(SIGNOFF_CORES) \
 	    --only $(ECO1_CHECKS) --out $(SIGNOFF_OUT)/eco1)
+
+# Release 1.2: its own layout to GDS, the floorplan and scan check and the
+# early sign-off on its placed DEF, its netlist proved against its RTL and
+# against release 1.1's, and its sign-off of function and slack
+LP_CHECKS       := lock,design,bench,coverage,mutants,slack
+LP_PLACED_DEF    = $(LP_BUILD)/place/placed.def
+
+.PHONY: ci-lp-place ci-lp-floorplan ci-lp-early ci-lp-flow ci-lp-equiv ci-lp-signoff
+
+ci-lp-place:
+	@$(call timed,lp placement,$(LP_MAKE) place)
+
+ci-lp-floorplan: ci-lp-place
+	@$(call timed,lp floorplan,$(LP_MAKE) check-floorplan)
+
+ci-lp-early: ci-lp-place
+	@$(call timed,lp early,signoff run signoff/$(DESIGN)_lp.toml -D build=$(LP_BUILD) -j $(SIGNOFF_CORES) \
+	    --early $(LP_PLACED_DEF) --out $(SIGNOFF_OUT)/lp_early)
+
+ci-lp-flow: ci-lp-place
+	@$(call timed,lp flow,$(LP_MAKE) gds)
+
+ci-lp-equiv: ci-lp-flow
+	@$(call timed,lp equivalence,$(LP_MAKE) equiv equiv-lp)
+
+ci-lp-signoff: ci-lp-flow
+	@$(call timed,lp sign-off,signoff run signoff/$(DESIGN)_lp.toml -D build=$(LP_BUILD) -j $(SIGNOFF_CORES) \
+	    --only $(LP_CHECKS) --out $(SIGNOFF_OUT)/lp)
 
 # ----------------------------------------------------------------------------
 # Equivalence and netlist simulation

@@ -12,6 +12,6 @@ set core_outline       {2623.68 1738.80}
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Leaf buffers drive clusters of up to 20 sinks instead of 8, which takes
-# about 1,200 of release 1.0's 2,005 leaf buffers out of the clk_mod tree.
+# Leaf clusters of up to 20 sinks instead of 8. In the first layout the tree
+# builder still made 1,979 leaves against release 1.0's 2,005.
 set cts_cluster_size   20
