@@ -709,7 +709,7 @@ ci-lp-flow: ci-lp-place
 	@$(call timed,lp flow,$(LP_MAKE) gds)
 
 ci-lp-equiv: ci-lp-flow
-	@$(call timed,lp equivalence,$(LP_MAKE) equiv equiv-lp)
+	@$(call timed,lp equivalence,$(LP_MAKE) equiv equiv-lp equiv-lp-fault)
 
 ci-lp-signoff: ci-lp-flow
 	@$(call timed,lp sign-off,signoff run signoff/$(DESIGN)_lp.toml -D build=$(LP_BUILD) -j $(SIGNOFF_CORES) \

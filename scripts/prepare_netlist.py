@@ -3,8 +3,9 @@
 # prepare_netlist.py  Netlist copy for the equivalence check
 # ----------------------------------------------------------------------------
 """Writes a copy of a flat Verilog netlist in which the named ports of the top
-module are internal wires, and latches whose instance names match a pattern
-are replaced by a connection from D to Q."""
+module are internal wires, inputs to tie low are internal wires driven by 0,
+and latches whose instance names match a pattern are replaced by a connection
+from D to Q."""
 
 import argparse
 import fnmatch
@@ -36,6 +37,14 @@ def remove_ports(text, top, names):
     return text[:header.start()] + new_header + body + text[body_end:]
 
 
+def tie_low(text, top, names):
+    text = remove_ports(text, top, names)
+    header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\(.*?\)\s*;", text, re.S)
+    body_end = text.find("endmodule", header.end())
+    ties = "".join(f"  assign {name} = 1'b0 ;\n" for name in names)
+    return text[:body_end] + ties + text[body_end:]
+
+
 def bypass_latches(text, pattern):
     instance = re.compile(r"^(\s*)(\S+)\s+(\\\S+\s|\S+)\s*\(([^;]*)\)\s*;[ \t]*\n", re.M)
     bypassed = []
@@ -60,6 +69,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
+    parser.add_argument("--tie-low", action="append", default=[], metavar="PORT", help="input port to tie low")
     parser.add_argument("--bypass", metavar="PATTERN", help="instance names of latches to bypass")
     args = parser.parse_args()
 
@@ -67,12 +77,15 @@ def main():
         text = source.read()
     if args.remove_port:
         text = remove_ports(text, args.top, args.remove_port)
+    if args.tie_low:
+        text = tie_low(text, args.top, args.tie_low)
     bypassed = []
     if args.bypass:
         text, bypassed = bypass_latches(text, args.bypass)
     with open(args.output, "w") as target:
         target.write(text)
-    print(f"prepare_netlist: {len(args.remove_port)} ports made internal, {len(bypassed)} latches bypassed"
+    print(f"prepare_netlist: {len(args.remove_port)} ports made internal, {len(args.tie_low)} tied low, "
+          f"{len(bypassed)} latches bypassed"
           + (f" ({', '.join(bypassed)})" if bypassed else ""))
 
 
