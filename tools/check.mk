@@ -97,6 +97,88 @@ equiv-layout: $(CHECK_NETLIST) $(NETLIST) tools/equiv_layout.yaml scripts/prepar
 	$(call equiv_status,$(VERIF)/equiv_layout,0)
 	@echo "equiv-layout: PASSED, $(CHECK_NETLIST) equals $(NETLIST)"
 
+# Release 1.2's RTL against release 1.1's, the patched copy of make ECO=eco1,
+# module by module. Each changed module of release 1.2 is synthesized alone,
+# with scan_en tied low where release 1.1's module has no such port, and
+# proved against release 1.1's module from the reset on, its clock gates
+# standing for the enables that they replace. The proof of the whole top found
+# no relation between the free registers within its budget, so the top is
+# checked to differ only by the scan_en connections of the modules. The
+# netlist of the layout is proved against release 1.2's RTL by equiv.
+LP_REFERENCE    := build/$(DESIGN)_eco1/src
+LP_SOURCE       := build/$(DESIGN)_lp/src
+LP_ITEMS        := channel0 channel1 channel2 channel3 channel4 registers packer
+LP_MODULE_channel0  := dbe_channel CHANNEL=0 clk rst_n
+LP_MODULE_channel1  := dbe_channel CHANNEL=1 clk rst_n
+LP_MODULE_channel2  := dbe_channel CHANNEL=2 clk rst_n
+LP_MODULE_channel3  := dbe_channel CHANNEL=3 clk rst_n
+LP_MODULE_channel4  := dbe_channel CHANNEL=4 clk rst_n
+LP_MODULE_registers := dbe_registers NUM_CHANNELS=$(NUM_CHANNELS) clk rst_n
+LP_MODULE_packer    := dbe_packer NUM_CHANNELS=$(NUM_CHANNELS) clk rst_n,link_rst_n
+module_files     = $(1)/rtl/dbe_pkg.sv $(filter-out %_pkg.sv %/goldcrest_dbe.sv,$(addprefix $(1)/,$(RELEASE_RTL)))
+
+# Module $(1) with parameter $(2), clock $(3) and resets $(4) in folder $(5),
+# with the command $(6) applied to the candidate netlist
+define equivalence_module
+rm -rf $(5) && mkdir -p $(5)/in
+gatesyn ref --top $(1) -G $(2) $(addprefix --lib ,$(SLOW_LIBS)) --ignore-assertions --threads $(CHECK_THREADS) \
+    --findings $(5)/in/findings.txt -o $(5)/in/ref.v $(call module_files,$(LP_REFERENCE)) > $(5)/ref.log 2>&1 \
+    || { tail -20 $(5)/ref.log; exit 1; }
+gatesyn --top $(1) -G $(2) $(addprefix --lib ,$(SLOW_LIBS)) --lef $(TECH_LEF) --lef $(CELL_LEF) --same-polarity \
+    $(addprefix --dont-use ,$(DONT_USE)) --threads $(CHECK_THREADS) \
+    -o $(5)/synth.v $(call module_files,$(LP_SOURCE)) > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
+python3 scripts/prepare_netlist.py $(5)/synth.v $(5)/in/synth.v --top $(1) \
+    $$(grep -q "scan_en" $(5)/in/ref.v || echo --tie-low scan_en)
+$(6) < $(5)/in/synth.v > $(5)/in/net.v
+sed -e "s|@TOP@|$(1)|g" -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(CHECK_THREADS)|" \
+    -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@CLOCK@|$(3)|" \
+    -e "s|@RESET@|$(foreach reset,$(subst $(comma), ,$(4)),$(reset): 0,)|" -e "s|, *}|}|" \
+    -e "s|@CONSTANTS@|$$(grep -q "scan_en" $(5)/in/ref.v && echo "scan_en: 0")|" tools/equiv_lp.yaml > $(5)/job.yaml
+$(call run_equivalence,$(5))
+endef
+
+# The top of release 1.2 must differ from release 1.1's only by scan_en
+# connections
+define equivalence_top
+diff $(LP_REFERENCE)/rtl/$(DESIGN).sv $(LP_SOURCE)/rtl/$(DESIGN).sv | grep "^[<>]" \
+    | grep -v "^> *\.scan_en *(scan_en),$$" > $(1) || true
+test ! -s $(1) || { cat $(1); echo "equiv-lp: the top differs by more than scan_en connections"; exit 1; }
+endef
+
+.PHONY: equiv-lp equiv-lp-fault $(addprefix equiv-lp-,$(LP_ITEMS))
+
+equiv-lp: $(addprefix equiv-lp-,$(LP_ITEMS)) equiv-lp-top
+	@echo "equiv-lp: PASSED, release 1.2's changed modules equal release 1.1's, and the tops differ by scan_en alone"
+
+$(addprefix equiv-lp-,$(LP_ITEMS)): equiv-lp-%: $(LP_REFERENCE)/patched $(LP_SOURCE)/patched tools/equiv_lp.yaml scripts/prepare_netlist.py
+	$(call equivalence_module,$(word 1,$(LP_MODULE_$*)),$(word 2,$(LP_MODULE_$*)),$(word 3,$(LP_MODULE_$*)),$(strip \
+	    $(word 4,$(LP_MODULE_$*))),$(VERIF)/equiv_lp/$*,cat)
+	$(call equiv_status,$(VERIF)/equiv_lp/$*,0)
+
+# Channel 0 with the gate of its odd tap line held open, so that the line
+# shifts at every edge, and a top with a changed connection. The weights'
+# gate would not do: their hold multiplexers stay behind it.
+equiv-lp-fault: $(LP_REFERENCE)/patched $(LP_SOURCE)/patched tools/equiv_lp.yaml scripts/prepare_netlist.py
+	mkdir -p $(VERIF)/faults
+	$(call equivalence_module,dbe_channel,CHANNEL=0,clk,rst_n,$(VERIF)/faults/equiv_lp_open_gate,$(strip \
+	    awk '/u_odd_gate.u_gate/ && !done { gate = 1 } gate && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/$(comma) ".GATE(1'"'"'b1)"); gate = 0; done = 1 } { print }'))
+	! cmp -s $(VERIF)/faults/equiv_lp_open_gate/in/synth.v $(VERIF)/faults/equiv_lp_open_gate/in/net.v
+	$(call equiv_status,$(VERIF)/faults/equiv_lp_open_gate,1)
+	mkdir -p $(VERIF)/faults/equiv_lp_top/rtl
+	sed 's/^\( *\)\.scan_en *(scan_en),$$/\1.scan_en (scan_mode),/' $(LP_SOURCE)/rtl/$(DESIGN).sv \
+	    > $(VERIF)/faults/equiv_lp_top/rtl/$(DESIGN).sv
+	touch $(VERIF)/faults/equiv_lp_top/patched
+	! { $(MAKE) --no-print-directory equiv-lp-top LP_SOURCE=$(VERIF)/faults/equiv_lp_top; } > $(VERIF)/faults/equiv_lp_top.out 2>&1
+	grep -q "differs by more than scan_en" $(VERIF)/faults/equiv_lp_top.out \
+	    || { echo "equiv-lp-fault: the changed top was not found"; exit 1; }
+	@echo "equiv-lp-fault: PASSED, the open tap-line gate and the changed top were found"
+
+.PHONY: equiv-lp-top
+
+equiv-lp-top: $(LP_REFERENCE)/patched $(LP_SOURCE)/patched
+	mkdir -p $(VERIF)/equiv_lp
+	$(call equivalence_top,$(VERIF)/equiv_lp/top.diff)
+
 # ----------------------------------------------------------------------------
 # Netlist and RTL simulation
 # ----------------------------------------------------------------------------
