@@ -335,7 +335,7 @@ sign-off. Testbench runs are named by their ``test`` argument.
        enable, as the correlator bank's gate does. The packer's lanes have no
        reset.
      - The sign-off's netlist simulation from random starts on release 1.2's
-       synthesized and final netlists (check ``gatesim``, run 019).
+       synthesized and final netlists (check ``gatesim``, runs 020 and 021).
      - Release 1.2
    * - R28
      - Release 1.1 leaves 8 ps of ``clk_mod`` skew, and a gate adds 0.22 to

@@ -534,3 +534,39 @@ The die's integration of revision 0x01 carries over. Its software must read
 the ID's revision before it uses the flags, since revision 0x01 answers 0x0005
 and 0x0006 as unmapped.
 
+
+13 Release 1.2
+==============
+
+Release 1.2 is revision 0x02 in a new layout that draws less power. Its
+function, register map and ID (0x4744_0502) are release 1.1's, and it is built
+with ``make LP=1`` into ``build/goldcrest_dbe_lp``. It replaces release 1.1 in
+the receiver die's floorplan without change to the die. For the receiver die
+the two layouts of revision 0x02 differ as the table below gives.
+
+=========================  ===================================================
+Item                       Release 1.2 against release 1.1
+=========================  ===================================================
+Ports, pins and pin order  Unchanged; the pins of the final DEF, supply pins
+                           included, are release 1.0's
+Outline, LEF               Unchanged outline (2,664.00 by 1,776.60 um). The
+                           LEF is written from release 1.2's database, with
+                           the same pins and obstructions
+Power and grid             Unchanged grid. 196.8 mW on the workload at the
+                           typical corner against 219.9 mW (run 019)
+Clocks                     A new tree with 35 clock gates instead of 15.
+                           ``clk_mod`` skew 0.516 ns and insertion 2.377 ns at
+                           the slow corner
+Liberty views              Written from release 1.2's database
+Modulator interface        Timed against the sign-off's port budgets and by
+                           the die-level check at three corners. The change
+                           of each port group's slack against release 1.1 is
+                           given by ``make LP=1 port-change``
+Registers                  Unchanged
+Scan                       16 chains of 975 to 976 flops
+=========================  ===================================================
+
+The two layouts of revision 0x02 answer the same ID, so software can't tell
+them apart and need not. A die's bill of materials names the layout by its
+release and GDS, and the GDS of release 1.2 holds 35 cells of
+``sg13g2_slgcp_1`` where release 1.1's holds 15.
