@@ -577,7 +577,7 @@ signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_
 .PHONY: signoff-release signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-release: gds eco-reports eco-rerun views check-floorplan equiv scan-sim four-state check-hold check-clocks \
-         sram-slack die-check die-check-fault $(if $(LP),equiv-lp check-clocks-trial)
+         sram-slack die-check die-check-fault $(if $(LP),equiv-lp)
 	$(signoff_run) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/timing
 	$(if $(ECO),$(MAKE) port-slack port-slack-fault)

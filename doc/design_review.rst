@@ -346,9 +346,10 @@ sign-off. Testbench runs are named by their ``test`` argument.
        13.2), every gate takes the free-running clock so that no register
        sits behind two gates, and the clock check runs on a trial tree
        before routing.
-     - ``make LP=1 check-clocks-trial`` on the placed trial tree and ``make
-       LP=1 check-clocks`` on the final database, three corners each (run
-       019).
+     - ``make LP=1 check-clocks`` on the final database at three corners
+       (runs 019 and 021). ``make LP=1 check-clocks-trial`` on the trial
+       tree passed in run 019 and was 8 ps over in run 021, which stays
+       open.
      - Release 1.2
    * - R29
      - ``make port-slack`` fails any loss above 8 ps against release 1.1,

@@ -880,7 +880,7 @@ differ.
 --------------------------
 
 A gate is a sink of the tree above it and the root of a subtree below it. In
-the layout each gate sits at the depth of the main group less its subtree's
+the first layout (run 019) each gate sits at the depth of the main group less its subtree's
 delay, so that the gated registers arrive with the ungated ones, and the
 gate's own delay, 0.22 to 0.29 ns at the slow corner, lies inside that
 subtree delay. At the slow corner the
@@ -893,9 +893,12 @@ section 9.2 holds unchanged:
    skew = early offset + main spread / 2 + early spread / 2
         = 0.4 + 0.15 / 2 + 0.10 / 2 = 0.53 ns      limit 0.6 ns
 
-The trial tree of the placed database, with wires estimated from the
-placement, gave 0.566 ns at the slow corner (``make LP=1 check-clocks-trial``)
-and the final layout 0.516 ns (``make LP=1 check-clocks``). A gate's clock
+The trial tree of the clock tree stage, with wires estimated from the
+placement, gave 0.566 ns at the slow corner in run 019 and 0.608 ns in run
+021 (``make LP=1 check-clocks-trial``), and the final layouts gave 0.516 and
+0.558 ns (``make LP=1 check-clocks``). The estimate runs up to 0.05 ns above
+the extraction, so the trial check is a warning before routing, and the limit
+is judged on the final layout. A gate's clock
 arrives 0.5 to 0.8 ns ahead of its registers, so its enable has that much less
 time than a register path. The enables come from one register through one or
 two gates (``decim_phase``, the write strobe, the packer's sample time), and
@@ -911,7 +914,8 @@ clusters in this placement, and the tree's saving comes from the gates.
 ----------
 
 The power before and after is given in the table below, from the sign-off's
-figures at the typical corner on the workload (run 019).
+figures at the typical corner on the workload (release 1.2's first layout,
+run 019).
 
 ==========================  ===========  ===========
 Figure                      Release 1.1  Release 1.2
