@@ -552,11 +552,11 @@ Ports, pins and pin order  Unchanged; the pins of the final DEF, supply pins
 Outline, LEF               Unchanged outline (2,664.00 by 1,776.60 um). The
                            LEF is written from release 1.2's database, with
                            the same pins and obstructions
-Power and grid             Unchanged grid. 196.8 mW on the workload at the
-                           typical corner against 219.9 mW (run 019)
+Power and grid             Unchanged grid. 197.5 mW on the workload at the
+                           typical corner against 219.9 mW (run 021)
 Clocks                     A new tree with 35 clock gates instead of 15.
-                           ``clk_mod`` skew 0.516 ns and insertion 2.377 ns at
-                           the slow corner
+                           ``clk_mod`` skew 0.558 ns and insertion 2.276 ns at
+                           the slow corner (run 021)
 Liberty views              Written from release 1.2's database
 Modulator interface        Timed against the sign-off's port budgets and by
                            the die-level check at three corners. The change

@@ -28,6 +28,10 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 015    8638bbc    5          release     +0.305     0           +0.020     0      0          121,642     2,014,898
 016    54728e8    5          release     +0.305     0           +0.020     0      0          121,642     2,014,898
 017    5539089    5          function
+018    8626d26    5          power
+019    d0163c2    5          sign-off   +0.062     0           +0.032     1      0          113,477     1,946,254
+020    fae3fcb    5          release
+021    0b0d341    5          release    +0.100     0           +0.026     1      0          113,279     1,945,539
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
@@ -45,7 +49,12 @@ the clean ``make signoff`` of both releases, with the level-overload ECO's
 layout closed; its figures are the ECO's sign-off's, and its final DEF equals
 that of the working build of the same flow. Run 017 adds tests to the
 testbench and runs the function group of both releases on the layouts of
-run 015; it times nothing. Overflow counts gcell edges
+run 015; it times nothing. Run 018 breaks release 1.1's workload power down
+and times nothing. Run 019 is release 1.2, the clock-gated layout of revision
+0x02, with the flow's cells and area and the sign-off's slack, and run 020 is
+the clean ``make signoff`` of all three releases, in which release 1.2's RTL
+check failed, and run 021 is release 1.2 built and signed off again with the
+fix. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
 
 RTL freeze

@@ -31,3 +31,19 @@ goldcrest_dbe_eco1,setup_slack_ns,0.304941
 goldcrest_dbe_eco1,synth_cells,108550
 goldcrest_dbe_eco1,timed_endpoints,76932
 goldcrest_dbe_eco1,wire_length_um,5.65043e+06
+goldcrest_dbe_lp,bench_channel_msps,75.0075
+goldcrest_dbe_lp,bench_steady_end_ns,222404
+goldcrest_dbe_lp,bench_steady_start_ns,22424.4
+goldcrest_dbe_lp,cell_area_um2,1.94554e+06
+goldcrest_dbe_lp,core_area_um2,4.56205e+06
+goldcrest_dbe_lp,die_area_um2,4.73286e+06
+goldcrest_dbe_lp,excepted_endpoints,390
+goldcrest_dbe_lp,exceptions,16
+goldcrest_dbe_lp,hold_slack_ns,0.026109
+goldcrest_dbe_lp,max_delays_ns,6.666
+goldcrest_dbe_lp,period_ns,6.666
+goldcrest_dbe_lp,power_mw,197.528
+goldcrest_dbe_lp,setup_slack_ns,0.099625
+goldcrest_dbe_lp,synth_cells,100292
+goldcrest_dbe_lp,timed_endpoints,76972
+goldcrest_dbe_lp,wire_length_um,5.366e+06
