@@ -2,8 +2,9 @@
 # check.mk  Equivalence and netlist simulation targets
 # ----------------------------------------------------------------------------
 
-# Needs DESIGN, BUILD, NUM_CHANNELS, RTL_FILES, SLOW_LIBS, CELL_DIR, SRAM_DIR,
-# MACROS, NETLIST and PLACED_DB from the Makefile, so it is included after them.
+# Needs DESIGN, BASE_DESIGN, BUILD, NUM_CHANNELS, RTL_FILES, SLOW_LIBS,
+# CELL_DIR, SRAM_DIR, MACROS, NETLIST and PLACED_DB from the Makefile, so it is
+# included after them.
 
 CHECK_THREADS   ?= 4
 VERIF           ?= build/verif
@@ -75,12 +76,15 @@ endef
 
 # Layout netlist $(1) against the synthesized netlist in folder $(2). The
 # lockup latches, which only scan data inputs read, become wires, so that the
-# registers pair one to one.
+# registers pair one to one. Release 2.0's spare cells, which drive nothing,
+# are taken out.
+SPARE_REMOVAL   := $(if $(CHANNELS),--remove 'spare_*')
+
 define equivalence_layout
 rm -rf $(2) && mkdir -p $(2)/in
 python3 scripts/prepare_netlist.py $(NETLIST) $(2)/in/golden.v --top $(DESIGN) --remove-port scan_out
 python3 scripts/prepare_netlist.py $(1) $(2)/in/net.v --top $(DESIGN) --remove-port scan_out \
-    --bypass 'scan_lockup_[0-9]*'
+    --bypass 'scan_lockup_[0-9]*' $(SPARE_REMOVAL)
 $(call equiv_job,$(2),tools/equiv_layout.yaml)
 $(call run_equivalence,$(2))
 endef
@@ -105,8 +109,8 @@ equiv-layout: $(CHECK_NETLIST) $(NETLIST) tools/equiv_layout.yaml scripts/prepar
 # no relation between the free registers within its budget, so the top is
 # checked to differ only by the scan_en connections of the modules. The
 # netlist of the layout is proved against release 1.2's RTL by equiv.
-LP_REFERENCE    := build/$(DESIGN)_eco1/src
-LP_SOURCE       := build/$(DESIGN)_lp/src
+LP_REFERENCE    := build/$(BASE_DESIGN)_eco1/src
+LP_SOURCE       := build/$(BASE_DESIGN)_lp/src
 LP_ITEMS        := channel0 channel1 channel2 channel3 channel4 registers packer
 LP_MODULE_channel0  := dbe_channel CHANNEL=0 clk rst_n
 LP_MODULE_channel1  := dbe_channel CHANNEL=1 clk rst_n
@@ -140,7 +144,7 @@ endef
 # The top of release 1.2 must differ from release 1.1's only by scan_en
 # connections
 define equivalence_top
-diff $(LP_REFERENCE)/rtl/$(DESIGN).sv $(LP_SOURCE)/rtl/$(DESIGN).sv | grep "^[<>]" \
+diff $(LP_REFERENCE)/rtl/$(BASE_DESIGN).sv $(LP_SOURCE)/rtl/$(BASE_DESIGN).sv | grep "^[<>]" \
     | grep -v "^> *\.scan_en *(scan_en),$$" > $(1) || true
 test ! -s $(1) || { cat $(1); echo "equiv-lp: the top differs by more than scan_en connections"; exit 1; }
 endef
@@ -165,8 +169,8 @@ equiv-lp-fault: $(LP_REFERENCE)/patched $(LP_SOURCE)/patched tools/equiv_lp.yaml
 	! cmp -s $(VERIF)/faults/equiv_lp_open_gate/in/synth.v $(VERIF)/faults/equiv_lp_open_gate/in/net.v
 	$(call equiv_status,$(VERIF)/faults/equiv_lp_open_gate,1)
 	mkdir -p $(VERIF)/faults/equiv_lp_top/rtl
-	sed 's/^\( *\)\.scan_en *(scan_en),$$/\1.scan_en (scan_mode),/' $(LP_SOURCE)/rtl/$(DESIGN).sv \
-	    > $(VERIF)/faults/equiv_lp_top/rtl/$(DESIGN).sv
+	sed 's/^\( *\)\.scan_en *(scan_en),$$/\1.scan_en (scan_mode),/' $(LP_SOURCE)/rtl/$(BASE_DESIGN).sv \
+	    > $(VERIF)/faults/equiv_lp_top/rtl/$(BASE_DESIGN).sv
 	touch $(VERIF)/faults/equiv_lp_top/patched
 	! { $(MAKE) --no-print-directory equiv-lp-top LP_SOURCE=$(VERIF)/faults/equiv_lp_top; } > $(VERIF)/faults/equiv_lp_top.out 2>&1
 	grep -q "differs by more than scan_en" $(VERIF)/faults/equiv_lp_top.out \
@@ -192,7 +196,7 @@ SIM_MODELS      := $(CELL_DIR)/verilog/sg13g2_udp.v $(CELL_DIR)/verilog/sg13g2_s
 # with zero delays. Only the testbench's own pass line passes.
 define simulate
 mkdir -p $(dir $(3))
-timeout $(SIM_TIMEOUT) poppy sim --top $(1) -G NUM_CHANNELS=$(NUM_CHANNELS) --seed 1 -nospecify \
+timeout $(SIM_TIMEOUT) poppy sim --top $(1) -G NUM_CHANNELS=$(NUM_CHANNELS) -DDUT=$(DESIGN) --seed 1 -nospecify \
     --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(patsubst %.log,%.cache,$(3)) \
     $(2) > $(3) 2>&1; echo $$? > $(3).status
 tail -20 $(3)

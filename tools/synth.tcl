@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth.tcl  Synthesis of goldcrest_dbe at the mission clock
+# synth.tcl  Synthesis of goldcrest_dbe or its derivative at the mission clock
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -25,7 +25,7 @@ set_dont_use [concat $::env(DONT_USE) {sg13g2_sdf*}]
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top goldcrest_dbe -parameter NUM_CHANNELS=$::env(NUM_CHANNELS) -ignore_assertions $::env(RTL_FILES)
+read_rtl -top $::env(DESIGN) -parameter NUM_CHANNELS=$::env(NUM_CHANNELS) -ignore_assertions $::env(RTL_FILES)
 
 # Registers that are constant or equal from reset stay, so that the netlist
 # pairs register by register with the RTL and the scan chains see every flop.
@@ -47,4 +47,4 @@ report_cell_usage > $::env(OUT_DIR)/cells.rpt
 report_design_area > $::env(OUT_DIR)/area.rpt
 report_checks -path_count 20 > $::env(OUT_DIR)/timing.rpt
 write_register_record -flat $::env(OUT_DIR)/registers.tsv
-write_netlist -flat $::env(OUT_DIR)/goldcrest_dbe.v
+write_netlist -flat $::env(OUT_DIR)/$::env(DESIGN).v
