@@ -4,8 +4,20 @@
 
 include tools/flow.mk
 
-DESIGN          := goldcrest_dbe
+# CHANNELS=4 builds release 2.0, goldcrest_dbe4, the four-channel derivative
+# of release 1.2 (section "Release 2.0" below). The cell takes its own name,
+# and BASE_DESIGN names the five-channel block, whose releases it follows.
+CHANNELS        ?=
+BASE_DESIGN     := goldcrest_dbe
+ifeq ($(CHANNELS),)
+DESIGN          := $(BASE_DESIGN)
 NUM_CHANNELS    ?= 5
+else ifeq ($(CHANNELS),4)
+DESIGN          := $(BASE_DESIGN)4
+NUM_CHANNELS    := 4
+else
+$(error CHANNELS=$(CHANNELS): the only derivative has 4 channels)
+endif
 SYNTH_THREADS   ?= 4
 LAYOUT_THREADS  ?= 8
 RELEASE_RTL     := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -23,6 +35,9 @@ BUILD           := build/$(DESIGN)_$(ECO)
 RTL_FILES       := $(addprefix $(BUILD)/src/,$(RELEASE_RTL))
 else ifneq ($(LP),)
 BUILD           := build/$(DESIGN)_lp
+RTL_FILES       := $(addprefix $(BUILD)/src/,$(RELEASE_RTL))
+else ifneq ($(CHANNELS),)
+BUILD           := build/$(DESIGN)
 RTL_FILES       := $(addprefix $(BUILD)/src/,$(RELEASE_RTL))
 else
 RTL_FILES       ?= $(RELEASE_RTL)
@@ -55,7 +70,7 @@ LAYER_MAP       := $(PLATFORM_DIR)/sg13g2.map
 # instantiates.
 DONT_USE        := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-export PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE NUM_CHANNELS
+export PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE NUM_CHANNELS DESIGN
 export FLOW_DIR  := flow
 export SDC_FUNC  := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
@@ -102,9 +117,9 @@ VIEW_PINS       := $(VIEW_DIR)/$(DESIGN)_pins.rst
 # An ECO starts from release 1.0's final database, and its patch stage
 # stands where detailed routing stands in the release.
 ifneq ($(ECO),)
-RELEASE_BUILD   := build/$(DESIGN)
-RELEASE_NETLIST := $(RELEASE_BUILD)/synth/$(DESIGN).v
-RELEASE_FINAL_DB := $(RELEASE_BUILD)/final/$(DESIGN).odb
+RELEASE_BUILD   := build/$(BASE_DESIGN)
+RELEASE_NETLIST := $(RELEASE_BUILD)/synth/$(BASE_DESIGN).v
+RELEASE_FINAL_DB := $(RELEASE_BUILD)/final/$(BASE_DESIGN).odb
 PATCH_DIR       := $(BUILD)/patch
 PATCH           := $(PATCH_DIR)/patch.tcl
 PATCHED_DB      := $(PATCH_DIR)/patched.odb
@@ -126,10 +141,15 @@ VIEW_CORNER_SPEFS := $(sort $(VIEW_SPEF_slow) $(VIEW_SPEF_typical) $(VIEW_SPEF_f
 VIEW_SPEFS      := $(addprefix $(VIEW_DIR)/,$(notdir $(VIEW_CORNER_SPEFS)))
 FLOW_SETTINGS   := flow/settings.tcl flow/common.tcl
 
-# Release 1.2's settings follow the release's and change only what they name.
+# Release 1.2's settings follow the release's and change only what they name,
+# and so do release 2.0's.
 ifneq ($(LP),)
 export FLOW_SETTINGS_LP := flow/settings_lp.tcl
 FLOW_SETTINGS   += $(FLOW_SETTINGS_LP)
+endif
+ifneq ($(CHANNELS),)
+export FLOW_SETTINGS_DBE4 := flow/settings_dbe4.tcl
+FLOW_SETTINGS   += $(FLOW_SETTINGS_DBE4)
 endif
 
 # Committed inputs count by their content. Each has a checksum file that is
@@ -200,7 +220,17 @@ $(GLOBAL_DB): $(GRID_DB) $(call src,flow/place_global.tcl) $(call src,$(FLOW_SET
 	mkdir -p $(@D)
 	IN_DB=$< OUT_DB=$@ $(call layout,flow/place_global.tcl,$(@D)/place_global.log)
 
-$(STITCHED_DB): $(GLOBAL_DB) $(call src,flow/scan_stitch.tcl) $(call src,$(FLOW_SETTINGS))
+# Release 2.0 places its spare cells on the global placement, ahead of the
+# chains, which leave them out.
+ifneq ($(CHANNELS),)
+SPARE_DB        := $(BUILD)/place/spares.odb
+$(SPARE_DB): $(GLOBAL_DB) $(call src,flow/spares.tcl) $(call src,$(FLOW_SETTINGS))
+	IN_DB=$< OUT_DB=$@ REPORT_DIR=$(@D) $(call layout,flow/spares.tcl,$(@D)/spares.log)
+else
+SPARE_DB        := $(GLOBAL_DB)
+endif
+
+$(STITCHED_DB): $(SPARE_DB) $(call src,flow/scan_stitch.tcl) $(call src,$(FLOW_SETTINGS))
 	IN_DB=$< OUT_DB=$@ REPORT_DIR=$(@D) $(call layout,flow/scan_stitch.tcl,$(@D)/scan_stitch.log)
 
 # The chain report is written beside the stitched database.
@@ -525,7 +555,7 @@ check-views-fault: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_NETLIST) $(FINAL
 # Modulator views and die-level timing
 # ----------------------------------------------------------------------------
 
-DIE_DIR         := $(if $(ECO)$(LP),$(BUILD)/die,build/die)
+DIE_DIR         := $(if $(ECO)$(LP)$(CHANNELS),$(BUILD)/die,build/die)
 SDC_DIE         := constraints/die.sdc
 MODULATOR_VIEWS := $(DIE_DIR)/views
 LATE_VIEWS      := $(DIE_DIR)/faults/late_views
@@ -562,6 +592,7 @@ SIGNOFF_CORES   ?= 8
 SIGNOFF_FLAGS   ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+DBE4_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES)
 
 .PHONY: signoff ci ci-steps ci-eco1 ci-eco1-equiv ci-eco1-signoff ci-model ci-function ci-place ci-floorplan ci-early ci-flow ci-layout ci-eco \
@@ -577,14 +608,23 @@ signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_
 .PHONY: signoff-release signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-release: gds eco-reports eco-rerun views check-floorplan equiv scan-sim four-state check-hold check-clocks \
-         sram-slack die-check die-check-fault $(if $(LP),equiv-lp)
+         sram-slack die-check die-check-fault $(if $(LP),equiv-lp) $(if $(CHANNELS),check-floorplan-fault)
 	$(signoff_run) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/timing
 	$(if $(ECO),$(MAKE) port-slack port-slack-fault)
 	$(if $(LP),$(MAKE) port-change)
 
-ifeq ($(ECO)$(LP),)
+# Release 2.0 stands alone, so it runs beside the three five-channel
+# releases, which follow each other. The final DEFs of those three are then
+# compared with the baseline.
+SIGNOFF_JOBS    ?= 2
+
+ifeq ($(ECO)$(LP)$(CHANNELS),)
 signoff:
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-five signoff-2.0
+	$(MAKE) def-baseline
+
+signoff-five:
 	$(MAKE) signoff-1.0
 	$(MAKE) signoff-1.1
 	$(MAKE) signoff-1.2
@@ -592,14 +632,39 @@ else
 signoff: signoff-release
 endif
 
+.PHONY: signoff-five signoff-2.0 def-baseline def-baseline-fault
+
 signoff-1.0:
-	$(MAKE) ECO= LP= signoff-release
+	$(MAKE) ECO= LP= CHANNELS= signoff-release
 
 signoff-1.1: gds
 	$(ECO_MAKE) signoff-release SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)"
 
 signoff-1.2:
 	$(LP_MAKE) signoff-release SIGNOFF_FLAGS="$(LP_SIGNOFF_FLAGS)"
+
+signoff-2.0:
+	$(DBE4_MAKE) signoff-release SIGNOFF_FLAGS="$(DBE4_SIGNOFF_FLAGS)"
+
+# The five-channel releases' final DEFs against the MD5s of runs/def_md5.txt
+DEF_BASELINE    ?= runs/def_md5.txt
+FINAL_DEFS      := build/$(BASE_DESIGN)/final/$(BASE_DESIGN).def build/$(BASE_DESIGN)_eco1/final/$(BASE_DESIGN).def \
+                   build/$(BASE_DESIGN)_lp/final/$(BASE_DESIGN).def
+
+def-baseline:
+	md5sum $(FINAL_DEFS) | diff $(DEF_BASELINE) - \
+	    || { echo "def-baseline: FAILED, a final DEF differs from $(DEF_BASELINE)"; exit 1; }
+	@echo "def-baseline: PASSED, the final DEFs of releases 1.0, 1.1 and 1.2 equal $(DEF_BASELINE)"
+
+# A baseline with one MD5 changed must fail
+def-baseline-fault:
+	mkdir -p $(BUILD)/checks/faults
+	sed '1s/^./x/' $(DEF_BASELINE) > $(BUILD)/checks/faults/def_md5.txt
+	! $(MAKE) --no-print-directory def-baseline DEF_BASELINE=$(BUILD)/checks/faults/def_md5.txt \
+	    > $(BUILD)/checks/faults/def_baseline.out 2>&1
+	grep -q "def-baseline: FAILED" $(BUILD)/checks/faults/def_baseline.out \
+	    || { echo "def-baseline-fault: the changed MD5 was not found"; exit 1; }
+	@echo "def-baseline-fault: PASSED, the changed MD5 was found"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -620,7 +685,8 @@ ci:
 	    cat $(CI_TIMES); echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 ci-steps: ci-model ci-function ci-floorplan ci-early ci-layout ci-eco ci-equiv ci-simulation ci-checks ci-faults \
-          ci-views ci-die ci-eco1-equiv ci-eco1-signoff ci-lp-floorplan ci-lp-early ci-lp-equiv ci-lp-signoff
+          ci-views ci-die ci-eco1-equiv ci-eco1-signoff ci-lp-floorplan ci-lp-early ci-lp-equiv ci-lp-signoff \
+          ci-dbe4-floorplan ci-dbe4-early ci-dbe4-signoff
 
 ci-model:
 	@$(call timed,model,python3 model/check.py --quick)
@@ -684,7 +750,7 @@ ci-eco1-equiv: ci-eco1
 	@$(call timed,eco1 equivalence,$(ECO_MAKE) equiv)
 
 ci-eco1-signoff: ci-eco1
-	@$(call timed,eco1 sign-off,signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO_BUILD) -j $(SIGNOFF_CORES) \
+	@$(call timed,eco1 sign-off,signoff run signoff/$(BASE_DESIGN)_eco1.toml -D build=$(ECO_BUILD) -j $(SIGNOFF_CORES) \
 	    --only $(ECO1_CHECKS) --out $(SIGNOFF_OUT)/eco1)
 
 # Release 1.2: its own layout to GDS, the floorplan and scan check and the
@@ -702,7 +768,7 @@ ci-lp-floorplan: ci-lp-place
 	@$(call timed,lp floorplan,$(LP_MAKE) check-floorplan)
 
 ci-lp-early: ci-lp-place
-	@$(call timed,lp early,signoff run signoff/$(DESIGN)_lp.toml -D build=$(LP_BUILD) -j $(SIGNOFF_CORES) \
+	@$(call timed,lp early,signoff run signoff/$(BASE_DESIGN)_lp.toml -D build=$(LP_BUILD) -j $(SIGNOFF_CORES) \
 	    --early $(LP_PLACED_DEF) --out $(SIGNOFF_OUT)/lp_early)
 
 ci-lp-flow: ci-lp-place
@@ -712,15 +778,40 @@ ci-lp-equiv: ci-lp-flow
 	@$(call timed,lp equivalence,$(LP_MAKE) equiv equiv-lp equiv-lp-fault)
 
 ci-lp-signoff: ci-lp-flow
-	@$(call timed,lp sign-off,signoff run signoff/$(DESIGN)_lp.toml -D build=$(LP_BUILD) -j $(SIGNOFF_CORES) \
+	@$(call timed,lp sign-off,signoff run signoff/$(BASE_DESIGN)_lp.toml -D build=$(LP_BUILD) -j $(SIGNOFF_CORES) \
 	    --only $(LP_CHECKS) --out $(SIGNOFF_OUT)/lp)
+
+# Release 2.0: its own layout through detailed routing to GDS, the floorplan
+# and scan check with its fault case and the early sign-off on its placed
+# DEF, and its sign-off of function and slack
+DBE4_CHECKS     := lock,design,bench,coverage,mutants,slack
+DBE4_PLACED_DEF  = $(DBE4_BUILD)/place/placed.def
+
+.PHONY: ci-dbe4-place ci-dbe4-floorplan ci-dbe4-early ci-dbe4-flow ci-dbe4-signoff
+
+ci-dbe4-place:
+	@$(call timed,dbe4 placement,$(DBE4_MAKE) place)
+
+ci-dbe4-floorplan: ci-dbe4-place
+	@$(call timed,dbe4 floorplan,$(DBE4_MAKE) check-floorplan check-floorplan-fault)
+
+ci-dbe4-early: ci-dbe4-place
+	@$(call timed,dbe4 early,signoff run signoff/$(BASE_DESIGN)4.toml -D build=$(DBE4_BUILD) -j $(SIGNOFF_CORES) \
+	    --early $(DBE4_PLACED_DEF) --out $(SIGNOFF_OUT)/dbe4_early)
+
+ci-dbe4-flow: ci-dbe4-place
+	@$(call timed,dbe4 flow,$(DBE4_MAKE) gds)
+
+ci-dbe4-signoff: ci-dbe4-flow
+	@$(call timed,dbe4 sign-off,signoff run signoff/$(BASE_DESIGN)4.toml -D build=$(DBE4_BUILD) -j $(SIGNOFF_CORES) \
+	    --only $(DBE4_CHECKS) --out $(SIGNOFF_OUT)/dbe4)
 
 # ----------------------------------------------------------------------------
 # Equivalence and netlist simulation
 # ----------------------------------------------------------------------------
 
 CHECK_DB        := $(FINAL_DB)
-VERIF           := $(if $(ECO)$(LP),$(BUILD)/verif,build/verif)
+VERIF           := $(if $(ECO)$(LP)$(CHANNELS),$(BUILD)/verif,build/verif)
 
 include tools/check.mk
 
@@ -732,7 +823,7 @@ include tools/check.mk
 # are patches, applied to copies in the ECO's own build folder, and make
 # ECO=eco1 builds from those copies what make builds from the release.
 ECO_DIR         := eco/$(ECO_NAME)
-ECO_BUILD       := build/$(DESIGN)_eco1
+ECO_BUILD       := build/$(BASE_DESIGN)_eco1
 ECO_SRC         := $(ECO_BUILD)/src
 ECO_PATCHES     := $(wildcard $(ECO_DIR)/*.patch)
 ECO_SOURCES     := $(ECO_SRC)/patched
@@ -756,8 +847,8 @@ endif
 # sign-off against the release's, and a fault case with 17 ps lost
 .PHONY: port-slack port-slack-fault
 
-RELEASE_TIMING  := $(SIGNOFF_OUT)/$(DESIGN)/timing
-ECO_TIMING      := $(SIGNOFF_OUT)/$(DESIGN)_eco1/timing
+RELEASE_TIMING  := $(SIGNOFF_OUT)/$(BASE_DESIGN)/timing
+ECO_TIMING      := $(SIGNOFF_OUT)/$(BASE_DESIGN)_eco1/timing
 FAULT_TIMING    := $(ECO_BUILD)/checks/faults/timing
 
 port-slack: scripts/port_slack.py
@@ -791,7 +882,7 @@ signoff-eco1: gds
 # build's own folder; the testbench and model are the ECO's copies. The flow
 # is release 1.0's, with the settings of flow/settings_lp.tcl.
 LP_DIR          := lp
-LP_BUILD        := build/$(DESIGN)_lp
+LP_BUILD        := build/$(BASE_DESIGN)_lp
 LP_SRC          := $(LP_BUILD)/src
 LP_PATCHES      := $(LP_DIR)/rtl.patch
 LP_SOURCES      := $(LP_SRC)/patched
@@ -820,4 +911,40 @@ lp:
 .PHONY: port-change
 
 port-change: scripts/port_slack.py
-	python3 scripts/port_slack.py --release $(ECO_TIMING) --eco $(SIGNOFF_OUT)/$(DESIGN)_lp/timing --report-only
+	python3 scripts/port_slack.py --release $(ECO_TIMING) --eco $(SIGNOFF_OUT)/$(BASE_DESIGN)_lp/timing --report-only
+
+# ----------------------------------------------------------------------------
+# Release 2.0, goldcrest_dbe4, the four-channel derivative of release 1.2
+# ----------------------------------------------------------------------------
+
+# The function is release 1.2's at four channels. Its RTL and testbench are
+# release 1.2's copies with the patches of dbe4/: the top takes the cell name
+# goldcrest_dbe4 and four channels by default, and the testbench derives its
+# channel constants from N and reads the four-channel cases. The flow is
+# release 1.2's, with the settings of flow/settings_dbe4.tcl and a stage of
+# spare cells after global placement.
+DBE4_DIR        := dbe4
+DBE4_BUILD      := build/$(BASE_DESIGN)4
+DBE4_SRC        := $(DBE4_BUILD)/src
+DBE4_PATCHES    := $(DBE4_DIR)/rtl.patch $(wildcard $(DBE4_DIR)/tb.patch)
+DBE4_SOURCES    := $(DBE4_SRC)/patched
+DBE4_MAKE       := $(MAKE) CHANNELS=4
+
+.PHONY: dbe4 dbe4-sources
+
+dbe4-sources: $(DBE4_SOURCES)
+
+$(DBE4_SOURCES): $(RELEASE_RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_PATCHES) $(LP_PATCHES) $(DBE4_PATCHES)
+	rm -rf $(DBE4_SRC) && mkdir -p $(DBE4_SRC)
+	cp -r rtl tb model $(DBE4_SRC)/
+	for patch in $(ECO_PATCHES) $(LP_PATCHES) $(DBE4_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(DBE4_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+ifneq ($(CHANNELS),)
+$(call src,$(RTL_FILES)): $(DBE4_SOURCES)
+endif
+
+dbe4:
+	$(DBE4_MAKE) gds

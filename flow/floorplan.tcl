@@ -10,7 +10,7 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_verilog $::env(NETLIST)
-link_design goldcrest_dbe
+link_design $::env(DESIGN)
 read_sdc $::env(SDC_FUNC)
 
 set db    [ord::get_db]
@@ -83,6 +83,19 @@ set south_first   [expr {$channels - $north_count}]
 set north_row     [concat [lrange $capture_srams 0 $north_count-1] [lindex $fifo_srams 0]]
 set south_row     [concat [lreverse [lrange $capture_srams $south_first end]] [lindex $fifo_srams 1]]
 
+# In the four-channel arrangement the FIFO halves leave the rows for the east
+# edge, because two capture SRAMs and a FIFO half need 2,391.79 um with their
+# gaps and the west halo, more than the core that the die-area bound allows.
+if {$macro_arrangement eq "four_channel"} {
+    if {$channels != 4} {
+        error "the four-channel arrangement needs 4 channels, the netlist has $channels"
+    }
+    set north_row [lrange $capture_srams 0 1]
+    set south_row [lreverse [lrange $capture_srams 2 3]]
+} elseif {$macro_arrangement ne "rows"} {
+    error "unknown macro arrangement $macro_arrangement"
+}
+
 proc row_length {row} {
     set length [expr {$::macro_gap * ([llength $row] - 1)}]
     foreach inst $row {
@@ -114,6 +127,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare cells, placed later, count in the utilization as a share of the
+# synthesized cell area.
+if {[info exists spare_share]} {
+    set cell_area [expr {$cell_area * (1 + $spare_share)}]
+}
+
 # The die, margins included, takes the aspect ratio: (W - 2 mx)(W / r - 2 my)
 # equals the core area, solved for the die width W.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
@@ -126,12 +145,20 @@ set core_width [expr {$die_width - $margin_x}]
 
 # The macro rows must fit with a halo to the west of them.
 set row_need [expr {$macro_row_length + $macro_halo}]
-if {$core_width < $row_need} {
+if {$macro_arrangement eq "rows" && $core_width < $row_need} {
     puts "WARNING: core width [format %.1f $core_width] um raised to the macro row's [format %.1f $row_need] um"
     set core_width $row_need
 }
 set core_width  [snap_up $core_width $site_width]
 set core_height [snap_up [expr {($core_width + $margin_x) / $aspect_ratio - $margin_y}] $row_height]
+
+# A core beyond the die-area bound is cut back to the bound, and the
+# utilization rises instead.
+if {[info exists core_outline_max] && $core_width > [lindex $core_outline_max 0]} {
+    puts [format "WARNING: core width %.2f um cut back to the die-area bound's %.2f um" \
+              $core_width [lindex $core_outline_max 0]]
+    lassign $core_outline_max core_width core_height
+}
 
 # A later layout of the block may keep an earlier one's core, so that it
 # drops into the same place on the die; the utilization then follows its
@@ -177,23 +204,58 @@ proc place_sram {inst x y orientation} {
     $inst setHalo $halo $halo $halo $halo
 }
 
-# Both rows end flush with the core's east edge, so the FIFO halves sit beside
-# the clk_bb entry. The pins on each macro's lower edge face the core: R0 in
-# the north row, MX in the south row.
-set x [expr {$core_x1 - [row_length $north_row]}]
-foreach inst $north_row {
-    place_sram $inst $x [expr {$core_y1 - [height_of $inst]}] R0
-    set x [expr {$x + [width_of $inst] + $macro_gap}]
-}
-set x [expr {$core_x1 - [row_length $south_row]}]
-foreach inst $south_row {
-    place_sram $inst $x $core_y0 MX
-    set x [expr {$x + [width_of $inst] + $macro_gap}]
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
+if {$macro_arrangement eq "rows"} {
+    # Both rows end flush with the core's east edge, so the FIFO halves sit
+    # beside the clk_bb entry. The pins on each macro's lower edge face the
+    # core: R0 in the north row, MX in the south row.
+    set x [expr {$core_x1 - [row_length $north_row]}]
+    foreach inst $north_row {
+        place_sram $inst $x [expr {$core_y1 - [height_of $inst]}] R0
+        set x [expr {$x + [width_of $inst] + $macro_gap}]
+    }
+    set x [expr {$core_x1 - [row_length $south_row]}]
+    foreach inst $south_row {
+        place_sram $inst $x $core_y0 MX
+        set x [expr {$x + [width_of $inst] + $macro_gap}]
+    }
+} else {
+    # Both rows of capture SRAMs start east of the interface column, pins
+    # facing the core. The FIFO halves stand flush with the east edge beside
+    # the clk_bb entry, face to face about the middle, the low half north
+    # with R0 and the high half south with MX, so that the link's logic lies
+    # between their pin edges.
+    set x0 [snap_up [expr {$core_x0 + $west_column + $macro_halo}] $site_width]
+    foreach row [list $north_row $south_row] {
+        if {$x0 + [row_length $row] + $macro_halo > $core_x1} {
+            error "the capture row does not fit in the core's width"
+        }
+    }
+    set x $x0
+    foreach inst $north_row {
+        place_sram $inst $x [expr {$core_y1 - [height_of $inst]}] R0
+        set x [expr {$x + [width_of $inst] + $macro_gap}]
+    }
+    set x $x0
+    foreach inst $south_row {
+        place_sram $inst $x $core_y0 MX
+        set x [expr {$x + [width_of $inst] + $macro_gap}]
+    }
+    set fifo_face_gap [expr {$delay_face_space + 2 * $macro_halo}]
+    set fifo_x0 [snap_down [expr {$core_x1 - [width_of [lindex $fifo_srams 0]]}] $site_width]
+    set fifo_y0 [snap_up [expr {$core_middle + $fifo_face_gap / 2}] $row_height]
+    set fifo_y1 [snap_down [expr {$core_middle - $fifo_face_gap / 2}] $row_height]
+    set capture_clear [expr {[height_of [lindex $capture_srams 0]] + 2 * $macro_halo}]
+    if {$fifo_y0 + [height_of [lindex $fifo_srams 0]] > $core_y1 - $capture_clear
+            || $fifo_y1 - [height_of [lindex $fifo_srams 1]] < $core_y0 + $capture_clear} {
+        error "the FIFO halves do not fit between the capture rows"
+    }
+    place_sram [lindex $fifo_srams 0] $fifo_x0 $fifo_y0 R0
+    place_sram [lindex $fifo_srams 1] $fifo_x0 [expr {$fifo_y1 - [height_of [lindex $fifo_srams 1]]}] MX
 }
 
 # The middle channel's capture SRAM stands east of the interface column, its
 # halo clear of it, with its pins facing south.
-set core_middle [expr {($core_y0 + $core_y1) / 2}]
 if {$middle >= 0} {
     set inst [lindex $capture_srams $middle]
     set x [snap_up [expr {$core_x0 + $west_column + $macro_halo}] $site_width]
@@ -216,9 +278,20 @@ for {set channel 0} {$channel < $channels - 1} {incr channel} {
 }
 set column_height [expr {$channels * $delay_height + [tcl::mathop::+ 0 {*}$gaps]}]
 set fifo_width   [width_of [lindex $fifo_srams 0]]
-set column_x0    [snap_down [expr {$core_x1 - $fifo_width - $macro_gap - $delay_width}] $site_width]
+# In the four-channel arrangement a channel of delay_column_space lies
+# between the column and the FIFO halves, for the packer and the paths into
+# the FIFO's pin edges.
+if {$macro_arrangement eq "rows"} {
+    set column_x0 [snap_down [expr {$core_x1 - $fifo_width - $macro_gap - $delay_width}] $site_width]
+    set row_clear [expr {$core_y1 - [height_of [lindex $fifo_srams 0]] - 2 * $macro_halo}]
+} else {
+    if {$delay_column_space < 2 * $macro_halo} {
+        error "the delay-line column's space to the FIFO halves is less than two halos"
+    }
+    set column_x0 [snap_down [expr {$core_x1 - $fifo_width - $delay_column_space - $delay_width}] $site_width]
+    set row_clear [expr {$core_y1 - [height_of [lindex $capture_srams 0]] - 2 * $macro_halo}]
+}
 set column_y1    [expr {[snap_up [expr {$core_middle - $column_height / 2}] $row_height] + $column_height}]
-set row_clear    [expr {$core_y1 - [height_of [lindex $fifo_srams 0]] - 2 * $macro_halo}]
 if {$column_y1 > $row_clear || $column_y1 - $column_height < $core_y0 + $core_y1 - $row_clear} {
     error "the delay-line column does not fit between the macro rows"
 }

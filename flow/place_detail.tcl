@@ -31,6 +31,7 @@ foreach tie $ties {
     }
     set net [$output getNet]
     if {$net eq "NULL" || [$net getBTermCount] > 0} continue
+    if {[string match spare_* [$tie getName]]} continue
     set loads {}
     foreach iterm [$net getITerms] {
         if {$iterm eq $output} continue

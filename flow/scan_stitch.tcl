@@ -17,6 +17,7 @@ set scan_masters  [dict values [dict create {*}$scan_cells]]
 set flops {clk_mod {} clk_bb {}}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]]} continue
     set domain [clock_domain [[$inst findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
     dict lappend flops $domain [list $inst [expr {$x / $dbu}] [expr {$y / $dbu}]]

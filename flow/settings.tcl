@@ -16,6 +16,7 @@ set core_margin_x      20.16
 set core_margin_y      18.90
 set macro_halo         40.0
 set macro_gap          40.0
+set macro_arrangement  rows
 set west_column        250.0
 set delay_face_space   150.0
 set pin_layer_side     Metal3
@@ -99,4 +100,14 @@ set eco_setup_margin   0.0
 # those that it sets.
 if {[info exists ::env(FLOW_SETTINGS_LP)]} {
     source $::env(FLOW_SETTINGS_LP)
+}
+
+# ----------------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------------
+
+# So does release 2.0's, the four-channel derivative, which does not take
+# release 1.2's.
+if {[info exists ::env(FLOW_SETTINGS_DBE4)]} {
+    source $::env(FLOW_SETTINGS_DBE4)
 }
