@@ -258,7 +258,7 @@ four-state-fault: $(RTL_FILES) tests/cases/rtl_reset_removed.patch tests/four_st
 	rm -rf $(FAULT_RTL) && mkdir -p $(FAULT_RTL)/rtl
 	cp $(RTL_FILES) $(FAULT_RTL)/rtl/
 	patch -p1 -d $(FAULT_RTL) < tests/cases/rtl_reset_removed.patch
-	$(call simulate,four_state_tb,$(SIM_MODELS) $(addprefix $(FAULT_RTL)/,$(RTL_FILES)) tests/four_state_tb.sv,$(strip \
+	$(call simulate,four_state_tb,$(SIM_MODELS) $(addprefix $(FAULT_RTL)/rtl/,$(notdir $(RTL_FILES))) tests/four_state_tb.sv,$(strip \
 	    $(VERIF)/four_state_fault/sim.log))
 	$(call failed_with,$(VERIF)/four_state_fault/sim.log,cycles with unknown control outputs)
 	@echo "four-state-fault: PASSED, the register without reset was found"
