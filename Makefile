@@ -446,9 +446,39 @@ $(PICTURE): $(FINAL_DEF) scripts/picture.tcl
 # An ECO has no placement stage of its own, so its final DEF is checked.
 FLOORPLAN_DEF   := $(if $(ECO),$(FINAL_DEF),$(PLACED_DEF))
 
+# Floorplan and scan check of $(1), with a release's own settings after the
+# common ones, as the flow reads them
+check_floorplan = python3 scripts/check_floorplan.py --def $(1) --settings flow/settings.tcl \
+    $(addprefix --settings ,$(FLOW_SETTINGS_DBE4)) --channels $(NUM_CHANNELS) \
+    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
 check-floorplan: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl --channels $(NUM_CHANNELS) \
-	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+	$(call check_floorplan,$(FLOORPLAN_DEF))
+
+# Fault cases of the four-channel arrangement, each of which the check must
+# find: the FIFO low half 10 um off the east edge, the capture SRAMs of
+# channels 0 and 1 swapped, and a spare flop renamed, which stands for a scan
+# flop that no chain holds.
+FLOORPLAN_FAULTS := $(BUILD)/checks/faults/floorplan
+
+.PHONY: check-floorplan-fault
+
+check-floorplan-fault: $(FLOORPLAN_DEF) scripts/check_floorplan.py tests/cases/floorplan_dbe4_faults.py
+	test "$(NUM_CHANNELS)" = 4 || { echo "check-floorplan-fault: the four-channel cases need CHANNELS=4"; exit 1; }
+	mkdir -p $(FLOORPLAN_FAULTS)
+	python3 tests/cases/floorplan_dbe4_faults.py fifo-off-edge $(FLOORPLAN_DEF) $(FLOORPLAN_FAULTS)/fifo_off_edge.def
+	! $(call check_floorplan,$(FLOORPLAN_FAULTS)/fifo_off_edge.def) > $(FLOORPLAN_FAULTS)/fifo_off_edge.out
+	grep -q "^MISS  FIFO halves .*FIFO low half .* not flush with the east edge" $(FLOORPLAN_FAULTS)/fifo_off_edge.out \
+	    || { echo "check-floorplan-fault: the FIFO half off the east edge was not found"; exit 1; }
+	python3 tests/cases/floorplan_dbe4_faults.py capture-swap $(FLOORPLAN_DEF) $(FLOORPLAN_FAULTS)/capture_swap.def
+	! $(call check_floorplan,$(FLOORPLAN_FAULTS)/capture_swap.def) > $(FLOORPLAN_FAULTS)/capture_swap.out
+	grep -q "^MISS  capture rows .*north row holds captures \[1, 0\], expected \[0, 1\]" $(FLOORPLAN_FAULTS)/capture_swap.out \
+	    || { echo "check-floorplan-fault: the swapped capture SRAMs were not found"; exit 1; }
+	python3 tests/cases/floorplan_dbe4_faults.py spare-renamed $(FLOORPLAN_DEF) $(FLOORPLAN_FAULTS)/spare_renamed.def
+	! $(call check_floorplan,$(FLOORPLAN_FAULTS)/spare_renamed.def) > $(FLOORPLAN_FAULTS)/spare_renamed.out
+	grep -q "^MISS  scan chains .*scan flops in no chain: held_" $(FLOORPLAN_FAULTS)/spare_renamed.out \
+	    || { echo "check-floorplan-fault: the scan flop outside the chains was not found"; exit 1; }
+	@echo "check-floorplan-fault: PASSED, the FIFO half off the edge, the swapped captures and the unchained flop were found"
 
 # ----------------------------------------------------------------------------
 # Checks of the final layout
@@ -569,10 +599,10 @@ LATE_VIEW_FILES := $(call view_files,$(LATE_VIEWS))
 modulator-views: $(MODULATOR_VIEW_FILES)
 
 $(MODULATOR_VIEW_FILES) &: scripts/modulator_views.py
-	python3 scripts/modulator_views.py --out $(MODULATOR_VIEWS)
+	python3 scripts/modulator_views.py --out $(MODULATOR_VIEWS) --block $(DESIGN) --channels $(NUM_CHANNELS)
 
 $(LATE_VIEW_FILES) &: scripts/modulator_views.py
-	python3 scripts/modulator_views.py --out $(LATE_VIEWS) --late 0.3
+	python3 scripts/modulator_views.py --out $(LATE_VIEWS) --late 0.3 --block $(DESIGN) --channels $(NUM_CHANNELS)
 
 include tools/die.mk
 

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import re
 import sys
 
@@ -26,6 +27,17 @@ LOCKUP_CELL = "sg13g2_dllrq_1"
 REQUIRED_SETTINGS = ["core_utilization", "aspect_ratio", "core_margin_x", "core_margin_y", "macro_halo",
                      "macro_gap", "west_column", "delay_face_space", "scan_chains", "scan_balance",
                      "signal_layers", "clock_layers"]
+
+# Release 2.0's four-channel arrangement. Its core was derived at the same
+# utilization with the spare cells counted in, and the placed figure counts
+# them too, so the window stays where it is and the spares get a check of
+# their own.
+FOUR_CHANNEL = "four_channel"
+FOUR_CHANNEL_COUNT = 4
+FOUR_CHANNEL_SETTINGS = ["macro_arrangement", "site_width", "row_height", "delay_column_space", "spare_share"]
+SPARE_SHARE = 0.01
+SPARE_SHARE_TOLERANCE = 0.005
+SPARE_PREFIX = "spare_"
 
 SIDES = [
     (re.compile(r"^(mod_.*|clk_mod|rst_mod_n)$"), "west"),
@@ -56,11 +68,11 @@ def read_lef(paths):
                     site = words[1]
                 elif words[0] == "SIZE" and name is None and site is not None:
                     masters["site:" + site] = {"size": (float(words[1]), float(words[3])), "block": False,
-                                               "outputs": set()}
+                                               "outputs": set(), "pins": set()}
                     site = None
                 elif words[0] == "MACRO" and len(words) == 2:
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set()}
+                    masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set(), "pins": set()}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -69,6 +81,7 @@ def read_lef(paths):
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
+                    masters[name]["pins"].add(pin)
                 elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
                     masters[name]["outputs"].add(pin)
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -136,14 +149,21 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
+# Files are read in the order given, and a later file replaces the values
+# that it sets, as the flow's settings source their release's own.
+def read_settings(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
     return settings
+
+
+def required_settings(arrangement):
+    return REQUIRED_SETTINGS + (FOUR_CHANNEL_SETTINGS if arrangement == FOUR_CHANNEL else [])
 
 
 # ----------------------------------------------------------------------------
@@ -160,7 +180,7 @@ class Report:
             self.misses += 1
 
 
-def check_outline(design, masters, settings, report):
+def check_outline(design, masters, settings, arrangement, report):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
@@ -173,19 +193,38 @@ def check_outline(design, masters, settings, report):
     core = (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     area = 0.0
-    for component in design["components"].values():
+    spare_area = 0.0
+    cell_area = 0.0
+    for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
             report.item("masters", False, f"no LEF for {component['master']}")
             return
         if component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
-        area += master["size"][0] * master["size"][1]
+        size = master["size"][0] * master["size"][1]
+        area += size
+        if master["block"]:
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spare_area += size
+        else:
+            cell_area += size
     utilization = area / core_area
     low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
+    spares = f" with {100 * SPARE_SHARE:.0f}% spares" if arrangement == FOUR_CHANNEL else ""
     report.item("utilization", low <= utilization <= high,
-                f"{100 * utilization:.1f}% of {core_area:.0f} um2 (target {100 * UTILIZATION:.0f}%, "
+                f"{100 * utilization:.1f}% of {core_area:.0f} um2 (target {100 * UTILIZATION:.0f}%{spares}, "
                 f"placed {100 * low:.0f} to {100 * high:.0f}%)")
+
+    # The share is taken of the other standard cells, repair buffers
+    # included, so it reads a little below the share that sized the core.
+    if arrangement == FOUR_CHANNEL:
+        share = spare_area / cell_area if cell_area else 0.0
+        report.item("spare share", abs(share - SPARE_SHARE) <= SPARE_SHARE_TOLERANCE,
+                    f"{spare_area:.0f} um2, {100 * share:.2f}% of the other standard cells "
+                    f"(target {100 * SPARE_SHARE:.0f}%, {100 * (SPARE_SHARE - SPARE_SHARE_TOLERANCE):.1f} to "
+                    f"{100 * (SPARE_SHARE + SPARE_SHARE_TOLERANCE):.1f}%)")
     return core
 
 
@@ -194,7 +233,7 @@ def channel_index(name):
     return int(match.group(1)) if match else None
 
 
-def check_macros(design, masters, settings, channels, core, report):
+def check_macros(design, masters, settings, channels, arrangement, core, report):
     dbu = design["dbu"]
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["block"]}
@@ -239,8 +278,12 @@ def check_macros(design, masters, settings, channels, core, report):
     report.item("macro spacing", not crowded, f"inside the core, {gap / dbu:.0f} um apart"
                 + (f"; {'; '.join(crowded[:2])}" if crowded else ""))
 
-    check_rows(design, macros, boxes, settings, channels, core, report)
-    check_delay_column(design, macros, boxes, settings, channels, core, report)
+    if arrangement == FOUR_CHANNEL:
+        check_capture_rows(design, macros, boxes, settings, core, report)
+        check_fifo_halves(design, macros, boxes, settings, core, report)
+    else:
+        check_rows(design, macros, boxes, settings, channels, core, report)
+    check_delay_column(design, macros, boxes, settings, channels, arrangement, core, report)
 
 
 def check_rows(design, macros, boxes, settings, channels, core, report):
@@ -262,7 +305,7 @@ def check_rows(design, macros, boxes, settings, channels, core, report):
             rows["north"].append(name)
         elif abs(y0 - core_y0) < 1:
             rows["south"].append(name)
-        else:
+        elif component["master"] == CAPTURE:
             lone.append(name)
     for row, orientation in (("north", "N"), ("south", "FS")):
         ordered = sorted(rows[row], key=lambda name: boxes[name][0])
@@ -303,7 +346,112 @@ def check_rows(design, macros, boxes, settings, channels, core, report):
                 + (f"; {'; '.join(faults[:3])}" if faults else ""))
 
 
-def check_delay_column(design, macros, boxes, settings, channels, core, report):
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def fifo_half(name):
+    if re.search(r"high|upper|_hi\b", name, re.I):
+        return "high"
+    if re.search(r"low|lower|_lo\b", name, re.I):
+        return "low"
+    return None
+
+
+def check_capture_rows(design, macros, boxes, settings, core, report):
+    dbu = design["dbu"]
+    core_x0, core_y0, core_x1, core_y1 = core
+    gap = float(settings["macro_gap"]) * dbu
+    faults = []
+
+    # Two rows of two capture SRAMs, both starting at the same place east of
+    # the interface column: channels 0 and 1 R0 on the north edge, channels 3
+    # and 2 MX on the south edge.
+    start = core_x0 / dbu + float(settings["west_column"]) + float(settings["macro_halo"])
+    start = snap_up(start, float(settings["site_width"])) * dbu
+    rows = {"north": [], "south": []}
+    for name, component in macros.items():
+        if component["master"] != CAPTURE:
+            continue
+        x0, y0, x1, y1 = boxes[name]
+        if abs(y1 - core_y1) < 1:
+            rows["north"].append(name)
+        elif abs(y0 - core_y0) < 1:
+            rows["south"].append(name)
+        else:
+            faults.append(f"{name} on neither edge")
+    for row, orientation, wanted in (("north", "N", [0, 1]), ("south", "FS", [3, 2])):
+        ordered = sorted(rows[row], key=lambda name: boxes[name][0])
+        captures = [channel_index(name) for name in ordered]
+        if captures != wanted:
+            faults.append(f"{row} row holds captures {captures}, expected {wanted}")
+        if ordered and abs(boxes[ordered[0]][0] - start) > 1:
+            faults.append(f"{row} row starts at {boxes[ordered[0]][0] / dbu:.2f} um, expected {start / dbu:.2f}")
+        for west, east in zip(ordered, ordered[1:]):
+            if abs(boxes[east][0] - boxes[west][2] - gap) > 1:
+                faults.append(f"{west} and {east} {(boxes[east][0] - boxes[west][2]) / dbu:.2f} um apart, "
+                              f"expected {gap / dbu:.0f}")
+        for name in ordered:
+            if macros[name]["orient"] != orientation:
+                faults.append(f"{name} {macros[name]['orient']} (expected {orientation})")
+    report.item("capture rows", not faults, "channels 0 and 1 north R0, 3 and 2 south MX, from the west column"
+                + (f"; {'; '.join(faults[:3])}" if faults else ""))
+
+
+def check_fifo_halves(design, macros, boxes, settings, core, report):
+    dbu = design["dbu"]
+    core_x0, core_y0, core_x1, core_y1 = core
+    middle_y = (core_y0 + core_y1) / 2
+    site = float(settings["site_width"]) * dbu
+    row_height = float(settings["row_height"]) * dbu
+    face_gap = (float(settings["delay_face_space"]) + 2 * float(settings["macro_halo"])) * dbu
+    faults = []
+
+    halves = {}
+    for name, component in macros.items():
+        if component["master"] != FIFO:
+            continue
+        half = fifo_half(name)
+        if half is None or half in halves:
+            faults.append(f"{name} is not one of the two FIFO halves")
+        else:
+            halves[half] = name
+    if sorted(halves) != ["high", "low"]:
+        faults.append(f"FIFO halves found: {', '.join(sorted(halves)) or 'none'}, expected low and high")
+
+    # Each half snaps down to the site, so it may stand short of the edge by
+    # less than one site.
+    for half, name in sorted(halves.items()):
+        short = core_x1 - boxes[name][2]
+        if not -1 < short < site:
+            faults.append(f"FIFO {half} half {name} not flush with the east edge, {short / dbu:.2f} um short")
+    if "low" in halves:
+        name = halves["low"]
+        if macros[name]["orient"] != "N":
+            faults.append(f"{name} {macros[name]['orient']} (expected N)")
+        if boxes[name][1] < middle_y:
+            faults.append(f"FIFO low half {name} not north of the middle")
+    if "high" in halves:
+        name = halves["high"]
+        if macros[name]["orient"] != "FS":
+            faults.append(f"{name} {macros[name]['orient']} (expected FS)")
+        if boxes[name][3] > middle_y:
+            faults.append(f"FIFO high half {name} not south of the middle")
+
+    # The pin edges face each other about the middle, each snapped away
+    # from it to a row.
+    if len(halves) == 2:
+        low_edge, high_edge = boxes[halves["low"]][1], boxes[halves["high"]][3]
+        space = low_edge - high_edge
+        if not face_gap - 1 < space < face_gap + 2 * row_height:
+            faults.append(f"pin edges {space / dbu:.2f} um apart, expected {face_gap / dbu:.0f}")
+        if abs((low_edge + high_edge) / 2 - middle_y) > row_height:
+            faults.append("pin edges not about the middle")
+    report.item("FIFO halves", not faults, "flush with the east edge, low half north R0, high half south MX, "
+                "face to face" + (f"; {'; '.join(faults[:3])}" if faults else ""))
+
+
+def check_delay_column(design, macros, boxes, settings, channels, arrangement, core, report):
     dbu = design["dbu"]
     core_x0, core_y0, core_x1, core_y1 = core
     gap = float(settings["macro_gap"]) * dbu
@@ -329,7 +477,9 @@ def check_delay_column(design, macros, boxes, settings, channels, core, report):
         if macros[name]["orient"] != expected:
             faults.append(f"{name} {macros[name]['orient']} (expected {expected})")
 
-    # Centred in height, east of the middle and west of the FIFO column.
+    # Centred in height, east of the middle and west of the FIFO column. In
+    # the four-channel arrangement the column keeps its space to the FIFO
+    # halves instead, to within the site that both snap to.
     fifo_x0 = min((boxes[name][0] for name, component in macros.items() if component["master"] == FIFO),
                   default=core_x1)
     if column:
@@ -337,7 +487,11 @@ def check_delay_column(design, macros, boxes, settings, channels, core, report):
         if abs((top + bottom) / 2 - (core_y0 + core_y1) / 2) > 3.78 * dbu:
             faults.append("not centred in height")
         x0, x1 = boxes[column[0]][0], boxes[column[0]][2]
-        if x0 < (core_x0 + core_x1) / 2 or x1 + gap > fifo_x0 + 1:
+        if arrangement == FOUR_CHANNEL:
+            space = float(settings["delay_column_space"]) * dbu
+            if abs(fifo_x0 - x1 - space) >= float(settings["site_width"]) * dbu:
+                faults.append(f"{(fifo_x0 - x1) / dbu:.2f} um west of the FIFO halves, expected {space / dbu:.0f}")
+        elif x0 < (core_x0 + core_x1) / 2 or x1 + gap > fifo_x0 + 1:
             faults.append("not in the east-middle column")
     report.item("delay-line column", not faults, f"{len(column)} delay lines, channel 0 at the top, "
                 "face-to-face pairs" + (f"; {'; '.join(faults[:3])}" if faults else ""))
@@ -351,7 +505,7 @@ def channel_of(name):
     return int(match.group(2)) // per_channel
 
 
-def check_pins(design, channels, report):
+def check_pins(design, channels, arrangement, report):
     x0, y0, x1, y1 = design["die"]
     misplaced = []
     sides = {}
@@ -373,8 +527,14 @@ def check_pins(design, channels, report):
 
     west = [place[1] for name, place in design["pins"].items() if sides.get(name) == "west"]
     clock = design["pins"].get("clk_mod")
-    report.item("clk_mod entry", clock is not None and clock[1] == min(west),
-                "southern end of the west edge")
+    if arrangement == FOUR_CHANNEL:
+        reset = design["pins"].get("rst_mod_n")
+        beside = reset is not None and len(west) > 1 and reset[1] == sorted(west)[1]
+        report.item("clk_mod entry", clock is not None and clock[1] == min(west) and beside,
+                    "southern end of the west edge, rst_mod_n beside it")
+    else:
+        report.item("clk_mod entry", clock is not None and clock[1] == min(west),
+                    "southern end of the west edge")
 
     east = [place[1] for name, place in design["pins"].items() if sides.get(name) == "east"]
     clock = design["pins"].get("clk_bb")
@@ -447,6 +607,7 @@ def check_chains(design, masters, report):
     lengths = []
     faults = []
     inverting = []
+    chained = set()
     for chain in range(SCAN_CHAINS):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         end = ("PIN", f"scan_out[{chain}]")
@@ -483,6 +644,7 @@ def check_chains(design, masters, report):
                 faults.append(f"chain {chain} does not reach {end[1]}")
             continue
         lengths.append(len(flops))
+        chained.update(flops)
         if inversions % 2:
             inverting.append(chain)
         last = flops[-1] if flops else ""
@@ -491,8 +653,24 @@ def check_chains(design, masters, report):
             if following:
                 faults.append(f"chain {chain} ends on the synchronizer stage {last}")
 
+    # Every scan flop must be in a chain but the spare flops, which stay out
+    # so that a metal-only change can take one without breaking a chain. A
+    # broken chain already names its own fault, and its flops are not
+    # counted again.
+    spares = 0
+    left_out = []
+    for name, component in sorted(design["components"].items()):
+        if name in chained or "SCD" not in masters.get(component["master"], {}).get("pins", ()):
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spares += 1
+        else:
+            left_out.append(name)
+    if left_out and len(lengths) == SCAN_CHAINS:
+        faults.append(f"{len(left_out)} scan flops in no chain: {', '.join(left_out[:3])}")
     report.item("scan chains", not faults and len(lengths) == SCAN_CHAINS,
                 f"{len(lengths)} of {SCAN_CHAINS} traced, inverting: {inverting or 'none'}"
+                + (f", {spares} spare flops outside" if spares else "")
                 + (f"; {'; '.join(faults[:3])}" if faults else ""))
     if lengths:
         spread = (max(lengths) - min(lengths)) / max(lengths)
@@ -501,9 +679,10 @@ def check_chains(design, masters, report):
                     f"(limit {100 * SCAN_BALANCE:.0f}%)")
 
 
-def check_settings(settings, report):
-    missing = [name for name in REQUIRED_SETTINGS if name not in settings]
-    report.item("settings present", not missing, f"{len(REQUIRED_SETTINGS) - len(missing)} of {len(REQUIRED_SETTINGS)}"
+def check_settings(settings, arrangement, report):
+    required = required_settings(arrangement)
+    missing = [name for name in required if name not in settings]
+    report.item("settings present", not missing, f"{len(required) - len(missing)} of {len(required)}"
                 + (f"; missing {', '.join(missing)}" if missing else ""))
     checks = [
         ("core_utilization", lambda value: abs(float(value) - UTILIZATION) < 1e-9, f"{UTILIZATION}"),
@@ -514,6 +693,11 @@ def check_settings(settings, report):
         ("signal_layers", lambda value: value == SIGNAL_LAYERS, SIGNAL_LAYERS),
         ("clock_layers", lambda value: layer_range_inside(value, SIGNAL_LAYERS), f"within {SIGNAL_LAYERS}"),
     ]
+    if arrangement == FOUR_CHANNEL:
+        checks += [
+            ("spare_share", lambda value: abs(float(value) - SPARE_SHARE) < 1e-9, f"{SPARE_SHARE}"),
+            ("delay_column_space", lambda value: float(value) >= 2 * HALO_UM, f">= {2 * HALO_UM:.0f}"),
+        ]
     for name, test, target in checks:
         value = settings.get(name)
         try:
@@ -533,7 +717,8 @@ def layer_range_inside(value, outer):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings file, repeated for a release's own, which replace the earlier values")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--channels", type=int, required=True)
     arguments = parser.parse_args()
@@ -543,14 +728,25 @@ def main():
     settings = read_settings(arguments.settings)
     report = Report()
 
-    check_settings(settings, report)
-    if any(name not in settings for name in REQUIRED_SETTINGS):
+    # Settings from before the four-channel arrangement name none, and their
+    # rows are release 1.0's.
+    arrangement = settings.get("macro_arrangement", "rows")
+    if arrangement not in ("rows", FOUR_CHANNEL):
+        report.item("macro arrangement", False, f"{arrangement} is not one of rows and {FOUR_CHANNEL}")
         print(f"FLOORPLAN CHECK FAILED: {report.misses} misses")
         return 1
-    core = check_outline(design, masters, settings, report)
+    if arrangement == FOUR_CHANNEL:
+        report.item("macro arrangement", arguments.channels == FOUR_CHANNEL_COUNT,
+                    f"{arrangement} at {arguments.channels} channels (needs {FOUR_CHANNEL_COUNT})")
+
+    check_settings(settings, arrangement, report)
+    if any(name not in settings for name in required_settings(arrangement)):
+        print(f"FLOORPLAN CHECK FAILED: {report.misses} misses")
+        return 1
+    core = check_outline(design, masters, settings, arrangement, report)
     if core is not None:
-        check_macros(design, masters, settings, arguments.channels, core, report)
-    check_pins(design, arguments.channels, report)
+        check_macros(design, masters, settings, arguments.channels, arrangement, core, report)
+    check_pins(design, arguments.channels, arrangement, report)
     check_chains(design, masters, report)
 
     if report.misses:

@@ -5,9 +5,10 @@
 read_lef $::env(TECH_LEF)
 read_lef $::env(VIEW_LEF)
 
-set master [[ord::get_db] findMaster goldcrest_dbe]
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "goldcrest_dbe"}]
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-    error "$::env(VIEW_LEF) has no macro goldcrest_dbe"
+    error "$::env(VIEW_LEF) has no macro $design"
 }
 set scale [expr {1.0 / [[ord::get_db] getDbuPerMicron]}]
 

@@ -17,9 +17,10 @@ read_liberty $::env(LIBERTY)
 read_lef $::env(TECH_LEF)
 read_lef $::env(VIEW_LEF)
 
-set master [[ord::get_db] findMaster goldcrest_dbe]
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "goldcrest_dbe"}]
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-    error "$::env(VIEW_LEF) has no macro goldcrest_dbe"
+    error "$::env(VIEW_LEF) has no macro $design"
 }
 
 # ----------------------------------------------------------------------------
@@ -59,7 +60,7 @@ dict for {name fields} $buses {
 }
 set top_file [file join [file dirname $report] views_top.v]
 set stream [open $top_file w]
-puts $stream "module views_top (\n[join $declarations ",\n"]\n);\n    goldcrest_dbe u_block (\n[join $connections ",\n"]\n    );\nendmodule"
+puts $stream "module views_top (\n[join $declarations ",\n"]\n);\n    $design u_block (\n[join $connections ",\n"]\n    );\nendmodule"
 close $stream
 
 read_verilog $top_file

@@ -11,7 +11,7 @@ foreach lib $::env(CELL_LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-link_design goldcrest_dbe
+link_design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "goldcrest_dbe"}]
 
 # ----------------------------------------------------------------------------
 # Object queries

@@ -4,6 +4,11 @@
 
 `timescale 1ns / 1ps
 
+// Cell name of the design under test, goldcrest_dbe4 for the derivative
+`ifndef DUT
+`define DUT goldcrest_dbe
+`endif
+
 module four_state_tb;
 
   parameter  int    NUM_CHANNELS  = 5;
@@ -43,7 +48,7 @@ module four_state_tb;
   logic              scan_mode;
 
   // The layout netlist has no parameters
-  goldcrest_dbe
+  `DUT
 `ifndef NETLIST
     #(.NUM_CHANNELS(N))
 `endif

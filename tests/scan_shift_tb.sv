@@ -4,6 +4,11 @@
 
 `timescale 1ns / 1ps
 
+// Cell name of the design under test, goldcrest_dbe4 for the derivative
+`ifndef DUT
+`define DUT goldcrest_dbe
+`endif
+
 module scan_shift_tb;
 
   parameter  int    NUM_CHANNELS = 5;
@@ -41,7 +46,7 @@ module scan_shift_tb;
   logic                       scan_en;
   logic                       scan_mode;
 
-  goldcrest_dbe dut (
+  `DUT dut (
     .clk_mod      (clk_mod),
     .rst_mod_n    (rst_mod_n),
     .clk_bb       (clk_bb),
@@ -65,8 +70,6 @@ module scan_shift_tb;
     .scan_mode    (scan_mode)
   );
 
-  // The functional clocks keep running, so a root multiplexer that fails to
-  // select clk_scan shows up as a wrong chain.
   // A netlist of another channel count would connect without a word
   initial begin
     if ($bits(dut.mod_dither) != $bits(mod_dither) || $bits(dut.mod_code1) != $bits(mod_code1)) begin
@@ -74,6 +77,8 @@ module scan_shift_tb;
     end
   end
 
+  // The functional clocks keep running, so a root multiplexer that fails to
+  // select clk_scan shows up as a wrong chain.
   always #(MOD_PERIOD / 2) clk_mod = ~clk_mod;
   always #(BB_PERIOD / 2) clk_bb = ~clk_bb;
   always #(SCAN_PERIOD / 2) clk_scan = ~clk_scan;
