@@ -129,6 +129,58 @@ def check_outputs(root):
             expect(same, f"{name} matches the model")
 
 
+def read_rows(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def four_channel_words(words):
+    lanes = [(word >> (16 * lane)) & 0xFFFF for word in words for lane in range(4)]
+    times = [lanes[first:first + 4] for first in range(0, len(lanes), 5)]
+    return [sum(value << (16 * lane) for lane, value in enumerate(t)) for t in times]
+
+
+# A copy of the sources for a derived release holds no tests folder, so the
+# cases are taken from the nearest folder above the root that holds them
+def cases_root(root, folder):
+    base = os.path.abspath(root)
+    while not os.path.isdir(os.path.join(base, folder)) and os.path.dirname(base) != base:
+        base = os.path.dirname(base)
+    return base
+
+
+def check_four_channel(root):
+    folder = generate.CASE_FOLDERS[4]
+    root = cases_root(root, folder)
+    with tempfile.TemporaryDirectory() as scratch:
+        taps = dbe.halfband_design()
+        os.makedirs(os.path.join(scratch, folder))
+        for case in generate.CASES:
+            generate.write_case(os.path.join(scratch, folder), case, taps, 4)
+        for entry in sorted(os.listdir(os.path.join(scratch, folder))):
+            name = os.path.join(folder, entry)
+            committed = os.path.join(root, name)
+            fresh = os.path.join(scratch, name)
+            same = os.path.exists(committed) and open(committed).read() == open(fresh).read()
+            expect(same, f"{name} matches the model")
+
+    # Channels 0 to 3 keep their codes, dither seeds and samples at four channels
+    five = os.path.join(root, generate.CASE_FOLDERS[5])
+    four = os.path.join(root, folder)
+    for case in generate.CASES:
+        paths = [os.path.join(base, f"{case}_{kind}.hex")
+                 for base in (five, four) for kind in ("code1", "code2", "dither", "level", "bb_out")]
+        if not all(os.path.exists(p) for p in paths):
+            expect(False, f"{case}: both sets present")
+            continue
+        rows = [read_rows(p) for p in paths]
+        same = True
+        for index, bits in enumerate((128, 96, 32, 32)):
+            same &= [row & ((1 << bits) - 1) for row in rows[index]] == rows[5 + index]
+        same &= four_channel_words(rows[4]) == rows[9]
+        expect(same, f"{case}: the four-channel case is channels 0 to 3 of the five-channel case")
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Check the model and the files it wrote.")
@@ -146,6 +198,7 @@ def main():
     if not args.quick:
         check_calibration(args.periods, args.inject_sign)
     check_outputs(args.root)
+    check_four_channel(args.root)
 
     print(f"{len(failures)} failed")
     sys.exit(1 if failures else 0)
