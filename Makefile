@@ -956,7 +956,7 @@ port-change: scripts/port_slack.py
 DBE4_DIR        := dbe4
 DBE4_BUILD      := build/$(BASE_DESIGN)4
 DBE4_SRC        := $(DBE4_BUILD)/src
-DBE4_PATCHES    := $(DBE4_DIR)/rtl.patch $(wildcard $(DBE4_DIR)/tb.patch)
+DBE4_PATCHES    := $(DBE4_DIR)/rtl.patch $(DBE4_DIR)/link_ready.patch $(DBE4_DIR)/tb.patch
 DBE4_SOURCES    := $(DBE4_SRC)/patched
 DBE4_MAKE       := $(MAKE) CHANNELS=4
 
