@@ -26,7 +26,7 @@ switch $::env(VIEW) {
         set ::clock_tree_built 1
         load_stage $::env(IN_DB)
         read_spef $::env(SPEF)
-        write_timing_model -library_name goldcrest_dbe_$::env(CORNER) $::env(OUT)
+        write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $::env(OUT)
     }
     default {
         error "unknown view $::env(VIEW)"

@@ -908,6 +908,7 @@ def tsv_line(table, name, **fields):
 
 
 def write_reports(result, arguments):
+    channels = arguments.channels
     tables = result["tables"]
     total = tables["total"]
     text = []
@@ -927,12 +928,13 @@ def write_reports(result, arguments):
     # Units
     rows = []
     for area, flops, flop_power, values in tables["units"]:
-        per_channel = values[3] / CHANNELS if area in dict(CHANNEL_UNITS) else None
+        per_channel = values[3] / channels if area in dict(CHANNEL_UNITS) else None
         rows.append([area, flops, figure(flop_power), figure(values[3] - flop_power)]
                     + [figure(value) for value in values]
                     + [figure(per_channel) if per_channel is not None else ""])
         tsv.append(tsv_line("unit", area, flops=flops, values=values, per_item_mw=per_channel))
-    text += ["Channel units are summed over the five channels, and every combinational cell is "
+    count = {2: "two", 3: "three", 4: "four", 5: "five"}.get(channels, str(channels))
+    text += [f"Channel units are summed over the {count} channels, and every combinational cell is "
              "counted with the unit whose registers it feeds (mW).", "",
              rst_table(["Unit", "Flops", "Flops mW", "Logic mW", "Internal", "Switching",
                         "Leakage", "Total", "Per channel"], rows), ""]
@@ -1037,6 +1039,7 @@ def main():
     parser.add_argument("--tsv", help="the same rows as TSV")
     parser.add_argument("--check-total", type=float, metavar="MW", help="expected total power in mW")
     parser.add_argument("--top", type=int, default=15, help="register groups in the summary")
+    parser.add_argument("--channels", type=int, default=CHANNELS, help="channels of the block")
     arguments = parser.parse_args()
 
     try:
