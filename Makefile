@@ -652,7 +652,7 @@ SIGNOFF_JOBS    ?= 2
 ifeq ($(ECO)$(LP)$(CHANNELS),)
 signoff:
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-five signoff-2.0
-	$(MAKE) def-baseline
+	$(MAKE) def-baseline def-baseline-fault
 
 signoff-five:
 	$(MAKE) signoff-1.0
@@ -716,7 +716,7 @@ ci:
 
 ci-steps: ci-model ci-function ci-floorplan ci-early ci-layout ci-eco ci-equiv ci-simulation ci-checks ci-faults \
           ci-views ci-die ci-eco1-equiv ci-eco1-signoff ci-lp-floorplan ci-lp-early ci-lp-equiv ci-lp-signoff \
-          ci-dbe4-floorplan ci-dbe4-early ci-dbe4-signoff
+          ci-dbe4-floorplan ci-dbe4-early ci-dbe4-signoff ci-baseline
 
 ci-model:
 	@$(call timed,model,python3 model/check.py --quick)
@@ -817,7 +817,7 @@ ci-lp-signoff: ci-lp-flow
 DBE4_CHECKS     := lock,design,bench,coverage,mutants,slack
 DBE4_PLACED_DEF  = $(DBE4_BUILD)/place/placed.def
 
-.PHONY: ci-dbe4-place ci-dbe4-floorplan ci-dbe4-early ci-dbe4-flow ci-dbe4-signoff
+.PHONY: ci-dbe4-place ci-dbe4-floorplan ci-dbe4-early ci-dbe4-flow ci-dbe4-signoff ci-baseline
 
 ci-dbe4-place:
 	@$(call timed,dbe4 placement,$(DBE4_MAKE) place)
@@ -831,6 +831,10 @@ ci-dbe4-early: ci-dbe4-place
 
 ci-dbe4-flow: ci-dbe4-place
 	@$(call timed,dbe4 flow,$(DBE4_MAKE) gds)
+
+# The three five-channel layouts against the baseline MD5s
+ci-baseline: ci-flow ci-eco1 ci-lp-flow
+	@$(call timed,baseline,$(MAKE) def-baseline def-baseline-fault)
 
 ci-dbe4-signoff: ci-dbe4-flow
 	@$(call timed,dbe4 sign-off,signoff run signoff/$(BASE_DESIGN)4.toml -D build=$(DBE4_BUILD) -j $(SIGNOFF_CORES) \
