@@ -15,6 +15,22 @@ goldcrest_dbe,setup_slack_ns,0.305027
 goldcrest_dbe,synth_cells,108320
 goldcrest_dbe,timed_endpoints,76667
 goldcrest_dbe,wire_length_um,5.51715e+06
+goldcrest_dbe4,bench_channel_msps,75.0075
+goldcrest_dbe4,bench_steady_end_ns,221331
+goldcrest_dbe4,bench_steady_start_ns,21351.2
+goldcrest_dbe4,cell_area_um2,1.59082e+06
+goldcrest_dbe4,core_area_um2,3.67929e+06
+goldcrest_dbe4,die_area_um2,3.83285e+06
+goldcrest_dbe4,excepted_endpoints,388
+goldcrest_dbe4,exceptions,16
+goldcrest_dbe4,hold_slack_ns,0.028493
+goldcrest_dbe4,max_delays_ns,6.666
+goldcrest_dbe4,period_ns,6.666
+goldcrest_dbe4,power_mw,157.634
+goldcrest_dbe4,setup_slack_ns,0.227395
+goldcrest_dbe4,synth_cells,80806
+goldcrest_dbe4,timed_endpoints,62522
+goldcrest_dbe4,wire_length_um,4.2737e+06
 goldcrest_dbe_eco1,bench_channel_msps,75.0075
 goldcrest_dbe_eco1,bench_steady_end_ns,222404
 goldcrest_dbe_eco1,bench_steady_start_ns,22424.4

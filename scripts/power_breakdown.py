@@ -345,7 +345,10 @@ TOP_UNITS = [
 
 CHANNEL_PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in CHANNEL_UNITS]
 TOP_PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in TOP_UNITS]
-UNIT_ORDER = [unit for unit, _ in CHANNEL_UNITS] + [unit for unit, _ in TOP_UNITS] + ["scan"]
+UNIT_ORDER = [unit for unit, _ in CHANNEL_UNITS] + [unit for unit, _ in TOP_UNITS] + ["scan", "spare cells"]
+
+# Spare cells for metal-only changes, which drive nothing
+SPARE = re.compile(r"spare_\d+_")
 
 
 def hierarchical(instance):
@@ -703,6 +706,8 @@ def breakdown(arguments):
             continue
         if kinds[cell] == "scan lockup latch":
             units[cell] = "scan"
+        elif SPARE.match(name):
+            units[cell] = "spare cells"
         elif hierarchical(name) or graph.classes[cell] in ("flop", "latch", "gate", "sram"):
             units[cell] = unit_of_name(name)
             if units[cell] is None:
