@@ -14,7 +14,9 @@ reading of the level-overload change of release 1.1 against the documents and
 the RTL, R26 from a testbench run that cuts a read with a reset at every
 edge of its life, and R27 to R32 from a reading of release 1.2's power change
 against the documents, the RTL, the flow and release 1.1's per-instance
-power. The findings are given in the table below. Severity is high where
+power, R33 to R37 from a reading of the four-channel derivative
+against the documents, RTL, testbench, model, flow and floorplan check, and
+R38 from the derivative's testbench. The findings are given in the table below. Severity is high where
 the block would give wrong data or fail a limit, medium where a margin or a
 corner case fails, and low where only the project's process is at risk.
 
@@ -393,6 +395,76 @@ sign-off. Testbench runs are named by their ``test`` argument.
      - The equivalence proof of release 1.2's netlist against release 1.1's
        RTL (``make LP=1 equiv-lp``, run 019).
      - Release 1.2
+   * - R33
+     - The locked testbench holds five-channel constants (the level-overload
+       test's five offsets for an array of N, OVERLOAD expectations with bit
+       4 set, the zero-sum correlator period on channel 4, cases loaded by
+       fixed name with rows of 32N + 1 bits), so at N = 4 it does not
+       elaborate and the correlator run finds no weight step of that kind.
+     - High
+     - ``dbe4/tb.patch`` derives each from N, deals the five offsets over two
+       rounds so that every timed write meets all five, computes the OVERLOAD
+       expectations from the offsets and reads the four-channel cases. No
+       check is removed or eased.
+     - The sign-off's bench, netlist simulation, coverage and mutant draw on
+       ``signoff/goldcrest_dbe4.toml`` (runs 023 and 024).
+     - Release 2.0
+   * - R34
+     - ``model/generate.py`` writes five channels under the locked names and
+       rewrites ``rtl/dbe_pkg.sv``; run at four channels it would break the
+       lock, and a change of ``MAX_CHANNELS`` would move the PRBS seeds and so
+       revision 0x02's dither.
+     - High
+     - ``--channels 4`` writes the four-channel set into
+       ``tests/cases/four_channel`` and leaves the package alone, the default
+       outputs stay byte for byte, and ``model/check.py`` compares both sets.
+     - The sign-off's lock check and the model check in CI (run 024).
+     - Release 2.0
+   * - R35
+     - At the 62% outline the core is about 2,360 um wide, while release
+       1.0's macro rows need 2,391.79 um. The floorplan stage would widen the
+       core past the die-area bound, release 1.2's settings would force
+       release 1.0's core, and the floorplan check wants a FIFO half at the
+       east end of each row.
+     - High
+     - A four-channel arrangement of its own (``doc/plan.rst`` section 14.3),
+       a misfit stops the stage, the derivative takes no ``core_outline``,
+       and the check holds it to rules of its own with three fault cases.
+     - ``make CHANNELS=4 check-floorplan check-floorplan-fault`` and the
+       sign-off's ``die_area_um2`` goal (runs 022 and 023).
+     - Release 2.0
+   * - R36
+     - A spare flop with no clock may show as an unclocked register or a
+       constant output in the constraint and structure checks, and silencing
+       it would need a timing exception.
+     - Medium
+     - The spare flops hang on the ``clk_mod`` root before the tree is built,
+       with D, scan enable and scan data tied low and the reset inactive,
+       and join no chain.
+     - The sign-off's constrained, structure, equivalence and LVS checks and
+       the scan check on the derivative (runs 022 and 023).
+     - Release 2.0
+   * - R37
+     - The README gives no MD5 of the final DEFs, release 1.2's recorded one
+       belongs to a superseded layout, and no clean three-release ``make
+       signoff`` had passed after the packer fix.
+     - Low
+     - ``runs/def_md5.txt`` holds the baseline of the clean release run of
+       commit ``7c5e4bf``, and ``make def-baseline`` compares the rebuilt
+       final DEFs with it after ``make signoff`` and in CI.
+     - The clean ``make signoff`` of the four releases (run 024) and CI.
+     - Release 2.0
+   * - R38
+     - At four channels a read response can reach a group boundary before
+       its request's acknowledgement has fallen, and ``bb_in_ready`` then
+       rises two ``clk_bb`` cycles after the response, against one in the
+       interface document. The five-channel block never answers that fast.
+     - Medium
+     - ``dbe4/link_ready.patch`` holds the response until the handshake has
+       returned, so that ``bb_in_ready`` rises at the edge that takes it.
+     - The testbench's capture run, which failed without the patch (run 022)
+       and passes with it (run 023).
+     - Release 2.0
 
 2 Coverage by stage
 ===================
@@ -407,4 +479,6 @@ slow-corner slack on the SRAM read paths, and R9 and R16 need global routing wit
 overflow. R21 to R25 are covered by the ECO's bench, its own checks and its
 sign-off (runs 014 and 015), R26 by the testbench of both releases
 (run 017), R30 by the analysis record (run 018) and R27 to R29, R31 and R32
-by release 1.2's layout, own checks and sign-off (run 019).
+by release 1.2's layout, own checks and sign-off (run 019). R33 to R38 are
+covered by release 2.0's layouts, own checks and sign-off (runs 022 and 023)
+and by the clean ``make signoff`` of the four releases (run 024).

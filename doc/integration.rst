@@ -570,3 +570,136 @@ The two layouts of revision 0x02 answer the same ID, so software can't tell
 them apart and need not. A die's bill of materials names the layout by its
 release and GDS, and the GDS of release 1.2 holds 35 cells of
 ``sg13g2_slgcp_1`` where release 1.1's holds 15.
+
+14 Release 2.0
+==============
+
+Release 2.0 is ``goldcrest_dbe4``, the four-channel derivative of release
+1.2 for this die. It carries revision 0x02 with release 1.2's clock gates at
+N = 4, so its ID reads 0x4744_0402 and CHANNEL_ENABLE resets to 0x0F, and it
+has no fifth channel to tie off. It is built with ``make CHANNELS=4`` into
+``build/goldcrest_dbe4``, and its views name the cell ``goldcrest_dbe4``
+(GDS, LEF, Liberty in the libraries ``goldcrest_dbe4_slow``, ``_typical`` and
+``_fast``, netlist, SPEF and SDC), so it and the five-channel block can stand
+in one library. The four-modulator receiver die should take release 2.0. It
+drops the 56 tied inputs and 16 open outputs of section 8, two SRAMs and
+about a fifth of the cells, and needs no write of CHANNEL_ENABLE after reset.
+For the die the two blocks differ as the table below gives.
+
+=========================  ===================================================
+Item                       Release 2.0 against release 1.2
+=========================  ===================================================
+Ports                      Same names. ``mod_code1[127:0]``,
+                           ``mod_code2[95:0]``, ``mod_dither[31:0]`` and
+                           ``mod_level[31:0]``, 429 signal pins
+Outline, LEF               2,397.12 by 1,598.94 um (3.833 mm2) against
+                           2,664.00 by 1,776.60 um. Pins by interface on the
+                           same edges, at new positions (section 14.1)
+Power and grid             Same layers, widths and pitch, new strap positions
+                           (section 14.1)
+Clocks                     New trees, with the roots beside the clock pins
+Registers                  ID 0x4744_0402, CHANNEL_ENABLE resets to 0x0F,
+                           channel registers of channels 0 to 3 only
+Link                       Same protocol. A read response waits in its slot
+                           until its request's handshake has returned, so
+                           ``bb_in_ready`` rises at the edge that takes it
+                           (``dbe4/link_ready.patch``)
+Scan                       16 chains of 793 to 794 flops
+Spare cells                96 groups for metal-only changes (section 14.2)
+=========================  ===================================================
+
+The link latencies of section 3.4 of the interface document were measured at
+N = 5 and were not measured again at N = 4. The testbench holds the
+derivative to the same bounds on ``bb_in_ready`` after a write and after a
+read response.
+
+14.1 Pins and supplies
+----------------------
+
+The signal pins of the final layout are given in the table below, which
+``scripts/pin_table.py`` generates from the final DEF (``make CHANNELS=4
+views`` writes it as ``goldcrest_dbe4_pins.rst``). Positions are pin centres
+along the edge from the block's south-west corner, and the shapes are those of
+section 2.
+
+=====  =======  =====================  ====  =========  ======  =========  =======
+Edge   Channel  Port                   Pins  Direction  Layer   From (um)  To (um)
+=====  =======  =====================  ====  =========  ======  =========  =======
+west   0        ``mod_code1[31:0]``    32    input      Metal3  1254.54    1569.96
+west   0        ``mod_code2[23:0]``    24    input      Metal3  1238.16    1548.54
+west   0        ``mod_dither[7:0]``    8     output     Metal3  1233.12    1532.58
+west   0        ``mod_level[7:0]``     8     output     Metal3  1190.28    1227.66
+west   1        ``mod_code1[63:32]``   32    input      Metal3  869.40     1184.82
+west   1        ``mod_code2[47:24]``   24    input      Metal3  853.02     1163.40
+west   1        ``mod_dither[15:8]``   8     output     Metal3  847.98     1147.44
+west   1        ``mod_level[15:8]``    8     output     Metal3  805.14     842.52
+west   2        ``mod_code1[95:64]``   32    input      Metal3  483.84     799.68
+west   2        ``mod_code2[71:48]``   24    input      Metal3  467.88     778.26
+west   2        ``mod_dither[23:16]``  8     output     Metal3  462.42     762.30
+west   2        ``mod_level[23:16]``   8     output     Metal3  420.00     457.38
+west   3        ``mod_code1[127:96]``  32    input      Metal3  98.70      414.54
+west   3        ``mod_code2[95:72]``   24    input      Metal3  82.74      393.12
+west   3        ``mod_dither[31:24]``  8     output     Metal3  77.28      377.16
+west   3        ``mod_level[31:24]``   8     output     Metal3  34.44      72.24
+west   -        ``rst_mod_n``          1     input      Metal3  29.40      29.40
+west   -        ``clk_mod``            1     input      Metal3  23.94      23.94
+east   -        ``bb_out_data[63:0]``  64    output     Metal3  28.98      1569.96
+east   -        ``bb_out_valid``       1     output     Metal3  883.68     883.68
+east   -        ``bb_out_ready``       1     input      Metal3  862.26     862.26
+east   -        ``bb_out_first``       1     output     Metal3  840.84     840.84
+east   -        ``bb_out_resp``        1     output     Metal3  819.42     819.42
+east   -        ``clk_bb``             1     input      Metal3  799.68     799.68
+east   -        ``rst_bb_n``           1     input      Metal3  779.52     779.52
+east   -        ``bb_in_valid``        1     input      Metal3  768.18     768.18
+east   -        ``bb_in_ready``        1     output     Metal3  756.84     756.84
+east   -        ``bb_in_data[31:0]``   32    input      Metal3  392.70     745.50
+south  -        ``scan_in[15:0]``      16    input      Metal2  120.00     2213.76
+south  -        ``scan_out[15:0]``     16    output     Metal2  183.36     2277.12
+south  -        ``scan_en``            1     input      Metal2  1135.20    1135.20
+south  -        ``clk_scan``           1     input      Metal2  1198.56    1198.56
+south  -        ``scan_mode``          1     input      Metal2  1261.92    1261.92
+=====  =======  =====================  ====  =========  ======  =========  =======
+
+The supply pins are given in the table below, generated with the signal pins.
+The die grid lands on the TopMetal2 straps as in section 4, VSS at 31.50 um
+plus a multiple of 50.40 um from the block's south edge and VDD 25.20 um above
+each VSS strap, so the block is placed with its south edge on the die grid's
+pitch.
+
+===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
+Net  Layer      Shape   Count  Direction   Width (um)  Pitch (um)  First (um)  Last (um)  Extent (um)
+===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
+VDD  TopMetal1  straps  47     vertical    2.20        50.40       57.96       2376.36    2.40 to 1596.54
+VDD  TopMetal1  ring    2      vertical    5.00        -           6.16        2390.96    2.40 to 1596.54
+VDD  TopMetal2  straps  31     horizontal  2.20        50.40       56.70       1568.70    3.66 to 2393.46
+VDD  TopMetal2  ring    2      horizontal  5.00        -           4.90        1594.04    3.66 to 2393.46
+VSS  TopMetal1  straps  47     vertical    2.20        50.40       32.76       2351.16    2.40 to 1596.54
+VSS  TopMetal1  ring    2      vertical    5.00        -           13.16       2383.96    9.40 to 1589.54
+VSS  TopMetal2  straps  31     horizontal  2.20        50.40       31.50       1543.50    3.66 to 2393.46
+VSS  TopMetal2  ring    2      horizontal  5.00        -           11.90       1587.04    10.66 to 2386.46
+===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
+
+14.2 Spare cells
+----------------
+
+The base layers carry 96 groups of spare cells, each of two NAND2, two NOR2,
+two inverters, an AOI21, a MUX2, a buffer and a scan flip-flop with reset
+(``sg13g2_sdfrbpq_1``), with a tie-low and a tie-high cell of its own. Every
+point of the standard-cell area lies within 150 um of a group. A metal-only
+change reconnects a group's cells, whose inputs are tied and outputs open, and
+leaves the base layers as they are. The spare flop is clocked from a nearby
+``clk_mod`` leaf with D, scan enable and scan data tied low and RESET_B tied
+high, so it is timed and can take a register's place. It belongs to no scan
+chain. Spare instances are named ``spare_*``. Their mix, grid and reasons are
+given in *Goldcrest-DBE specification*, section 14.5.
+
+14.3 Timing and power
+---------------------
+
+The modulator interface is timed by the sign-off's port budgets and by the
+die-level check (``make CHANNELS=4 die-check``), with the modulator views
+written for four modulators and no tied channel. The Liberty views are written
+from release 2.0's database, one corner a session, and checked against the
+sign-off's port slacks as in section 10. The figures of the release layout,
+its power on the workload beside release 1.2's and the run that made each are
+given in the README's release 2.0 section.

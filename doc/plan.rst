@@ -933,3 +933,184 @@ Derived again at 62% from revision 0x02's cell area it would exceed the
 specification's die-area bound, and the smaller cell area of release 1.2 puts
 the placed utilization at 61.5%, inside the floorplan check's window of 61 to
 70%.
+
+14 Release 2.0: the four-channel derivative
+===========================================
+
+Release 2.0 is ``goldcrest_dbe4``, a derivative block for the four-modulator
+receiver die. It carries release 1.2's function, revision 0x02 with its clock
+gates, at N = 4, so the ID reads 0x4744_0402 and CHANNEL_ENABLE resets to
+0x0F. It has the ten SRAM macros of the statement of work: four delay lines,
+four capture memories and the two FIFO halves. Its outline, floorplan, pins,
+grid and trees are its own, and its base layers carry spare cells for
+metal-only changes. The ports keep their names and take the widths of N = 4
+(``mod_code1[127:0]``, ``mod_code2[95:0]``, ``mod_dither[31:0]``,
+``mod_level[31:0]``).
+
+14.1 Build
+----------
+
+The RTL is release 1.2's copy with two more patches. ``dbe4/rtl.patch``
+names the top ``goldcrest_dbe4`` and sets its default channel count to 4.
+``dbe4/link_ready.patch`` holds a read response in its slot until the
+request's handshake has returned. At four channels the link carries 75% of
+its load, a response can leave at the first group boundary before the
+acknowledgement has fallen, and ``bb_in_ready`` would then rise two
+``clk_bb`` cycles after the response, where the interface allows one. The
+cell name is given to the build's copy of the top, without a level of
+hierarchy, so that the flow and the sign-off find the tree roots
+(``u_clk_mod_mux*``), crossings and offsets under the same instance names as in
+the five-channel block. The testbench is the locked bench with
+``dbe4/tb.patch``, which derives its channel constants from N and reads the
+four-channel cases of ``tests/cases/four_channel``. The flow is release 1.2's
+with the settings of ``flow/settings_dbe4.tcl`` and a spare-cell stage after
+global placement (``make CHANNELS=4 gds`` into ``build/goldcrest_dbe4``).
+
+14.2 Outline
+------------
+
+The outline is derived as in section 8.1, from the derivative's synthesized
+cell area with the flops at their scan size and from its ten macros, at 62%
+utilization and a die of 1.5 to 1, long side east-west. The spare cells count
+in the utilization as 1% of the synthesized cell area. The derivation is given
+below beside the estimate that sets the specification's die-area bound
+(release 1.2's synthesis scaled by the trial synthesis at four and five
+channels, with the same 1%).
+
+.. code-block:: text
+
+                           Bound's estimate    Synthesis, N = 4
+   cell area, scan size    1.489 mm2           1.469 mm2
+   spare share, 1%         included            0.015 mm2
+   macro area              0.795 mm2           0.795 mm2
+   core area at 62%        3.684 mm2           3.676 mm2
+   die width W from        (W - 40.32) * (W / 1.5 - 37.80) = core area
+   core width              2,359.20 um         2,356.80 um
+   core height             1,564.92 um         1,561.14 um
+   rows of 3.78 um         414                 413
+   die                     2,399.52 x          2,397.12 x
+                           1,602.72 um         1,598.94 um
+   die area                3.846 mm2           3.833 mm2
+
+The derivative's own synthesis (80,816 cells, 12,691 registers) gives a core
+2.40 um narrower than the bound's, so the outline is the derived one and the
+bound holds with 13,100 um2 to spare.
+A derived core beyond the bound would be cut back to it
+(``core_outline_max``), with the utilization rising instead. The derivative
+does not take release 1.2's ``core_outline``.
+
+14.3 Placement of units and macros
+----------------------------------
+
+At this outline the core is 2,357 um wide, while release 1.0's macro rows (two
+capture memories and a FIFO half, with their gaps and the west halo) need
+2,391.79 um. The floorplan is therefore drawn again from the data flow at
+N = 4 (``macro_arrangement`` set to ``four_channel``), and a macro that does
+not fit stops the floorplan stage with an error. The macros are placed as
+given in the table below, with the lower-left corners of the final layout.
+
+==========  =================================  ===========  ======================  ==========================
+Group       Macros                             Orientation  Lower left (um)         Pins face
+==========  =================================  ===========  ======================  ==========================
+North row   Capture ch0, capture ch1           R0           310.56 and 1,135.04,    South, into the core
+                                                            1,461.26
+South row   Capture ch3, capture ch2           MX           310.56 and 1,135.04,    North, into the core
+                                                            18.90
+FIFO        Low half (bits 31:0)               R0           1,673.76, 914.76        South, to the link
+FIFO        High half (bits 63:32)             MX           1,673.76, 547.21        North, to the link
+Delay       Column of ch0 to ch3, ch0 on top   R0 and MX    1,004.16, 275.94 to     Face to face in pairs
+                                                            1,323.82 (top)
+==========  =================================  ===========  ======================  ==========================
+
+The rows start at the east side of the 250 um west column and its halo, so the
+interface registers and the ``clk_mod`` root keep the west edge, and each
+channel's capture memory lies near its pins: channels 0 and 1 in the north
+band, channels 3 and 2 from west to east in the south band. The rows end at
+1,919.52 um, which leaves the northeast and southeast corners to the logic
+around the FIFO's write side. The FIFO halves stand flush with the east edge
+beside the ``clk_bb`` entry, face to face about the middle with 230 um between
+their pin edges (150 um of rows and two halos), so the link and the FIFO's
+read side lie between them next to the ``bb_*`` pins. The delay lines form
+one column of face-to-face pairs as in release 1.0 (ch0 and ch2 in R0 facing
+south, ch1 and ch3 in MX facing north, 230 um between facing pin edges, 40 um
+between backs). It stands 250 um west of the FIFO halves
+(``delay_column_space``, 249.65 um after snapping to the site), so the packer
+and the paths into the FIFO's write pins have a channel of their own instead
+of routing around the macros. Its top clears the north row's halo by 57 um. Every macro has a 40 um halo, and
+soft placement blockages cover the gaps between macros in a row and between
+the backs in the column.
+
+14.4 Pins and grid
+------------------
+
+Pins are placed by interface as in section 8.3: ``mod_*`` on the west edge in
+channel order from north to south with ``rst_mod_n`` and ``clk_mod`` at the
+southern end, ``bb_*``, ``clk_bb`` and ``rst_bb_n`` on the east edge, and
+``scan_*`` and ``clk_scan`` on the south edge. Signals route on Metal1 to
+Metal5. The grid is the one of section 11, on Metal5, TopMetal1 and TopMetal2,
+with the Metal5 straps over every SRAM.
+
+14.5 Spare cells
+----------------
+
+The base layers carry groups of spare cells, so that a later functional fix
+can be made in the metal layers alone. Each group holds the mix given in the
+table below, at drive 1 or 2, with a tie-low and a tie-high cell of its own.
+
+====================  =====  ====================================================
+Cell                  Count  Use in a metal-only change
+====================  =====  ====================================================
+``sg13g2_nand2_1``    2      Any two-input function with the inverters
+``sg13g2_nor2_1``     2      Any two-input function with the inverters
+``sg13g2_inv_1``      2      Polarity, small delay
+``sg13g2_a21oi_1``    1      Enable or set term into an existing condition
+``sg13g2_mux2_1``     1      Hold or select path of a register
+``sg13g2_buf_2``      1      Repeater on a rerouted net
+``sg13g2_sdfrbpq_1``  1      Pipeline or state bit, with reset
+====================  =====  ====================================================
+
+The groups stand on a grid of 12 by 8 over the core, 196.4 by 195.1 um apart,
+and a grid point that falls on a macro or its halo moves to the nearest free
+place 10 um clear of the halo. The stage reports the distance from every point
+of the standard-cell area, sampled every 10 um, to its nearest group, and on
+this outline it is at most 149.3 um. The 96 groups hold 960 spare cells and
+192 tie cells, 14,806 um2, about 1.0% of the block's standard cells by count
+and 0.9% by area. The spare share of section 14.2 covers them.
+
+Every spare input is tied through the group's tie cells, and every spare
+output is open. The spare gates are held from repair (dont_touch). The spare
+flop takes its clock from the ``clk_mod`` root net before the tree is built,
+so that the tree builder gives it a nearby leaf, with D, SCD and SCE tied low
+and RESET_B tied high. It is then timed and usable by a metal-only change at
+the cost of its clock pin, about 6.6 uW each. A flop with a tied clock would
+need no tree, but it would show as an unclocked register with a constant
+output, and the constraint and structure checks would then need an exception.
+A held flop stops the tree builder, so the spare flops are left free. The
+spares join no scan chain, because a chain through them would move with every
+metal-only change that uses one, and the sixteen chains stay balanced without
+them. Every spare instance is named ``spare_*``, so that a later frozen-layout
+check can name them. The layout's equivalence proof takes them out of the
+netlist first, since they drive nothing.
+
+14.6 Clock trees
+----------------
+
+The trees are built as in sections 9 and 13.2, with leaf clusters of up to 20
+sinks. The early group's offset is derived again from the budget of section
+9.2, with the spreads that the derivative's trial tree gave at the slow
+corner (main group 0.20 ns, early group 0.11 ns, run 023):
+
+.. code-block:: text
+
+   skew = early offset + main spread / 2 + early spread / 2
+        = 0.40 + 0.20 / 2 + 0.11 / 2 = 0.56 ns      limit 0.6 ns
+
+An offset of 0.44 ns would use the whole limit with these spreads. The smaller
+outline shortens the longest route from the southwest root to the FIFO's
+write side to about 2.36 + 0.80 = 3.16 mm, against 4.36 mm in release 1.0, so
+the insertion has more room to the 3.0 ns limit than the offset needs, and
+the hold budget of section 10 still rests on an early group about 0.4 ns
+ahead. The offset therefore stays at 0.40 ns. The final layout gives a
+``clk_mod`` skew of 0.541 ns and an insertion of 2.453 ns at the slow corner,
+with the early group 0.423 ns ahead (``make CHANNELS=4 check-clocks``,
+run 023).
