@@ -119,9 +119,42 @@ Total              197.53                  157.63
 =================  ======================  ======================
 
 The derivative draws 39.9 mW (20.2%) less, close to one channel's share. The
-largest units at four channels are the comb-integrators (38.66 mW, 9.67 mW a
-channel), the half-band pipeline (19.62 mW) and the ``clk_mod`` tree's
-buffers (23.62 mW).
+power by unit is given in the table below (mW). Channel units are summed over
+the channels and every combinational cell is counted with the unit whose
+registers it feeds; the clock trees hold their buffers and gates.
+
+=======================  ===========  ===========  ===========  ===========
+Unit                     Release 1.2  Per channel  Release 2.0  Per channel
+=======================  ===========  ===========  ===========  ===========
+capture                  3.91         0.78         3.24         0.81
+prbs                     9.12         1.82         7.16         1.79
+recombine                15.66        3.13         12.71        3.18
+correlator weights       0.12         0.02         0.15         0.04
+correlator accumulators  15.11        3.02         12.16        3.04
+cic                      48.49        9.70         38.66        9.67
+level                    0.90         0.18         0.66         0.16
+halfband tap lines       16.10        3.22         12.88        3.22
+halfband pipeline        24.87        4.97         19.62        4.90
+delay line               11.08        2.22         8.93         2.23
+capture memory           0.82         0.16         0.60         0.15
+channel registers        1.18         0.24         1.02         0.25
+packer                   0.71                      0.59
+fifo                     12.38                     8.69
+link mod                 0.94                      0.90
+link bb                  1.49                      1.42
+registers                2.06                      1.75
+reset synchronizers      0.07                      0.07
+top-level registers      0.04                      0.04
+spare cells              none                      0.62
+clock tree clk_mod       30.28                     23.79
+clock tree clk_bb        2.14                      1.94
+=======================  ===========  ===========  ===========  ===========
+
+Per channel the units draw what they draw in release 1.2 within 0.07 mW. The
+FIFO (its two SRAMs included) draws 30% less, because it carries four
+channels' samples instead of five, and the other block-level units 4 to 17%
+less. The tables come from ``scripts/power_breakdown.py`` with ``--channels 4``
+on run 023's per-instance table and with its default on run 021's.
 
 Not checked
 ===========

@@ -32,6 +32,9 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 019    d0163c2    5          sign-off   +0.062     0           +0.032     1      0          113,477     1,946,254
 020    fae3fcb    5          release
 021    0b0d341    5          release    +0.100     0           +0.026     1      0          113,279     1,945,539
+022    917d89e    4          sign-off   +0.275     0           +0.028     7      0          94,149      1,611,474
+023    d6742ab    4          sign-off   +0.227     0           +0.028     27     0          92,763      1,590,822
+024    eff0355    4 and 5    release
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
@@ -54,7 +57,10 @@ and times nothing. Run 019 is release 1.2, the clock-gated layout of revision
 0x02, with the flow's cells and area and the sign-off's slack, and run 020 is
 the clean ``make signoff`` of all three releases, in which release 1.2's RTL
 check failed, and run 021 is release 1.2 built and signed off again with the
-fix. Overflow counts gcell edges
+fix. Runs 022 and 023 are the layouts of release 2.0, the four-channel
+derivative ``goldcrest_dbe4``, whose figures are the flow's cells and area
+and the sign-off's slack; run 022's RTL lacked the link fix. Run 024 is the clean ``make signoff`` of all
+four releases. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
 
 RTL freeze
