@@ -642,27 +642,43 @@ signoff-release: gds eco-reports eco-rerun views check-floorplan equiv scan-sim 
 	$(signoff_run) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/timing
 	$(if $(ECO),$(MAKE) port-slack port-slack-fault)
-	$(if $(LP),$(MAKE) port-change)
 
-# Release 2.0 stands alone, so it runs beside the three five-channel
-# releases, which follow each other. The final DEFs of those three are then
-# compared with the baseline.
-SIGNOFF_JOBS    ?= 2
+# The releases run side by side where they can. Releases 1.0, 1.2 and 2.0
+# are laid out at once; then their sign-offs run beside the layout of release
+# 1.1, which starts from release 1.0's final database; then release 1.1's
+# sign-off, whose port slacks are compared with release 1.0's, and release
+# 1.2's port change against release 1.1. Release 1.1's patched sources are
+# made first, because release 1.2's proof reads them too. The final DEFs of the three
+# five-channel releases are then compared with the baseline. Each sign-off
+# that runs beside others takes SIGNOFF_SHARED_CORES.
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_SHARED_CORES ?= 5
 
 ifeq ($(ECO)$(LP)$(CHANNELS),)
 signoff:
-	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line signoff-five signoff-2.0
-	$(MAKE) def-baseline def-baseline-fault
-
-signoff-five:
-	$(MAKE) signoff-1.0
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line layout-1.0 layout-1.2 layout-2.0 eco1-sources
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line SIGNOFF_CORES=$(SIGNOFF_SHARED_CORES) \
+	    signoff-1.0 layout-1.1 signoff-1.2 signoff-2.0
 	$(MAKE) signoff-1.1
-	$(MAKE) signoff-1.2
+	$(MAKE) port-change
+	$(MAKE) def-baseline def-baseline-fault
 else
 signoff: signoff-release
 endif
 
-.PHONY: signoff-five signoff-2.0 def-baseline def-baseline-fault
+.PHONY: signoff-2.0 def-baseline def-baseline-fault layout-1.0 layout-1.1 layout-1.2 layout-2.0
+
+layout-1.0:
+	$(MAKE) ECO= LP= CHANNELS= gds
+
+layout-1.1:
+	$(ECO_MAKE) gds
+
+layout-1.2:
+	$(LP_MAKE) gds
+
+layout-2.0:
+	$(DBE4_MAKE) gds
 
 signoff-1.0:
 	$(MAKE) ECO= LP= CHANNELS= signoff-release
