@@ -644,22 +644,25 @@ signoff-release: gds eco-reports eco-rerun views check-floorplan equiv scan-sim 
 	$(if $(ECO),$(MAKE) port-slack port-slack-fault)
 
 # The releases run side by side where they can. Releases 1.0, 1.2 and 2.0
-# are laid out at once; then their sign-offs run beside the layout of release
-# 1.1, which starts from release 1.0's final database; then release 1.1's
-# sign-off, whose port slacks are compared with release 1.0's, and release
-# 1.2's port change against release 1.1. Release 1.1's patched sources are
-# made first, because release 1.2's proof reads them too. The final DEFs of the three
-# five-channel releases are then compared with the baseline. Each sign-off
-# that runs beside others takes SIGNOFF_SHARED_CORES.
-SIGNOFF_JOBS    ?= 4
-SIGNOFF_SHARED_CORES ?= 5
+# are laid out at once. Then releases 1.0 and 2.0 are signed off beside the
+# layout of release 1.1, which starts from release 1.0's final database, and
+# then releases 1.1 and 1.2, release 1.1's with its port slacks against
+# release 1.0, and last release 1.2's port change against release 1.1. A sign-off
+# takes 9 to 13 GB, and three side by side ran out of the machine's 47 GB,
+# so no more than two run at once. Release 1.1's patched sources are made
+# first, because release 1.2's proof reads them too. The final DEFs of the
+# three five-channel releases are then compared with the baseline. Each
+# sign-off that runs beside another takes SIGNOFF_SHARED_CORES.
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_SHARED_CORES ?= 7
 
 ifeq ($(ECO)$(LP)$(CHANNELS),)
 signoff:
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line layout-1.0 layout-1.2 layout-2.0 eco1-sources
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line SIGNOFF_CORES=$(SIGNOFF_SHARED_CORES) \
-	    signoff-1.0 layout-1.1 signoff-1.2 signoff-2.0
-	$(MAKE) signoff-1.1
+	    signoff-1.0 layout-1.1 signoff-2.0
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=line SIGNOFF_CORES=$(SIGNOFF_SHARED_CORES) \
+	    signoff-1.1 signoff-1.2
 	$(MAKE) port-change
 	$(MAKE) def-baseline def-baseline-fault
 else
