@@ -34,7 +34,7 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 021    0b0d341    5          release    +0.100     0           +0.026     1      0          113,279     1,945,539
 022    917d89e    4          sign-off   +0.275     0           +0.028     7      0          94,149      1,611,474
 023    d6742ab    4          sign-off   +0.227     0           +0.028     27     0          92,763      1,590,822
-024    eff0355    4 and 5    release
+024    363253e    4 and 5    release
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
