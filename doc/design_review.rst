@@ -456,9 +456,12 @@ sign-off. Testbench runs are named by their ``test`` argument.
      - Release 2.0
    * - R38
      - At four channels a read response can reach a group boundary before
-       its request's acknowledgement has fallen, and ``bb_in_ready`` then
-       rises two ``clk_bb`` cycles after the response, against one in the
-       interface document. The five-channel block never answers that fast.
+       its request's acknowledgement has returned, and ``bb_in_ready`` then
+       rises two ``clk_bb`` cycles after the response, against 0 for release
+       2.0 in the interface document. The five-channel block also answers a
+       read of CAPTURE_DATA before the acknowledgement has returned, so its
+       ``bb_in_ready`` can rise up to two cycles after the response, as the
+       interface document gives for release 1.2.
      - Medium
      - ``dbe4/link_ready.patch`` holds the response until the handshake has
        returned, so that ``bb_in_ready`` rises at the edge that takes it.

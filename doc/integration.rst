@@ -295,8 +295,9 @@ CHANNEL_ENABLE (address 0x0002) resets to 0x1F, with every channel enabled.
 After each ``clk_mod`` reset the die's controller should write 0x0F to it,
 which stops the gated clock of channel 4 and holds its filters and correlators.
 The channel's input registers, dither generator and capture path keep running,
-so ``mod_dither[39:32]`` keeps toggling. Its samples in the output stream are 0
-and keep their lanes, so the packing of the stream and its rate do not change.
+so ``mod_dither[39:32]`` keeps toggling. Its samples enter its delay line as 0,
+so its lanes carry 0 from d sample times later. The lanes stay in place, so the
+packing of the stream and its rate do not change.
 
 9 Scan
 ======

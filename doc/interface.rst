@@ -60,14 +60,17 @@ The modulator buses are channel-major and phase-minor. Phase 0 is the oldest
 sample of a cycle and phase 7 the newest. The bit positions of channel c
 (0 to N-1) and phase p (0 to 7) are given in the table below.
 
-================  =======================  =====================================
+================  =======================  ================================================
 Port              Field of channel c        Coding
-================  =======================  =====================================
+================  =======================  ================================================
 ``mod_code1``     ``[(8c+p)*4 +: 4]``      Offset binary, 0 to 15 (8 is zero)
 ``mod_code2``     ``[(8c+p)*3 +: 3]``      Offset binary, 0 to 7 (4 is zero)
-``mod_dither``    ``[8c+p]``               1 means +1, 0 means -1
+``mod_dither``    ``[8c+p]``               1 means +1, 0 means -1. A 1 raises the
+                                           first-stage decision levels (it is subtracted
+                                           from the quantizer's input), so it lowers the
+                                           first-stage code.
 ``mod_level``     ``[8c +: 8]``            Unsigned, 0 to 255
-================  =======================  =====================================
+================  =======================  ================================================
 
 ``mod_dither`` and ``mod_level`` are 0 while the ``clk_mod`` domain is in reset.
 After the reset ``mod_dither`` changes first after e3 and ``mod_level`` first
@@ -112,6 +115,7 @@ every case including a reset of ``clk_mod`` alone. The block never withdraws a
 presented word except when ``rst_bb_n`` is asserted. ``bb_in_ready`` may be high
 or low independently of ``bb_in_valid``. The sender must hold ``bb_in_data``
 stable while ``bb_in_valid`` is high and the word has not been accepted.
+``bb_in_valid`` may fall before its word is accepted.
 
 3.2 Configuration packets
 -------------------------
@@ -182,13 +186,19 @@ Read header accepted to response presented     8 to 13      Includes the wait fo
                                                             22 for one read in the capture run
 Read header accepted to ``bb_in_ready``        10 to 14     Response accepted at once, 23 for that
                                                             read
-Read response accepted to ``bb_in_ready``      0 to 1       0 when it rises at the accepting edge
+Read response accepted to ``bb_in_ready``      0 to 2       Release 1.2. 0 when it rises at the
+                                                            accepting edge, 2 when the response
+                                                            leaves before the request's
+                                                            acknowledgement has returned. Release
+                                                            2.0 (N = 4) gives 0
 ``rst_bb_n`` rising to ``bb_in_ready``         10
 ``rst_mod_n`` rising to ``bb_in_ready``        10
 =============================================  ===========  ========================================
 
-In simulation with these clocks the write row and the read response row hold
-for every request that no reset interrupts, also while ``bb_out_ready`` toggles.
+The request rows hold at N = 5. At N = 2 a read of CAPTURE_DATA is answered 7
+cycles after its header is accepted, below the 8 given for the response. In
+simulation with these clocks the write row holds for every write that no reset
+interrupts, also while ``bb_out_ready`` toggles.
 
 4 Registers
 ===========
@@ -263,8 +273,9 @@ CAPTURE_DATA        [31:0]    data      Half h of capture word w
 ------------------------------------
 
 A channel whose CHANNEL_ENABLE bit is 0 stops its recombination, correlators,
-comb-integrator and half-band filters, which hold their state. Its samples in the
-output stream are 0 and keep their lanes. Its input registers, dither generator
+comb-integrator and half-band filters, which hold their state. Its samples
+enter its delay line as 0, so its lanes carry 0 from d sample times later and
+stay in place. Its input registers, dither generator
 and capture path keep running, so ``mod_dither`` continues and a capture still
 records the codes. Its ``mod_level`` word stops changing. When the channel is
 enabled again its filters resume from the held state and take new input from
@@ -280,6 +291,14 @@ are cleared at the end of each period, but the weights are not stepped. A new
 step takes effect at the next end of a period, and a new align from the next
 sample accumulated. Register reads and writes of the weights work whether
 calibration runs or not.
+
+A write of CHANNEL_ENABLE or CAL_CTRL applied at ``clk_mod`` edge W acts from
+edge W + 1. There the channel's gated clock (both recombination register
+stages, the comb-integrator and the half-band) stops or runs again with its
+CHANNEL_ENABLE bit, the correlator bank's clock with that bit and the CAL_CTRL
+enable, and a disabled channel's sample register loads 0. When a stopped
+channel runs again, the bank's first terms take the recombined values held in
+the pipeline, each with the dither of the edge that accumulates it.
 
 4.4 Delay
 ---------
@@ -380,19 +399,22 @@ group is produced every eight ``clk_mod`` cycles (53.3 ns). Sample words need
 18.75 N million words per second against the link's 100 million, which is
 93.75% at N = 5. The load at each channel count is derived in the Goldcrest-DBE
 specification, section 5. Read responses take one word each from the spare
-capacity.
+capacity. At N = 5 the spare words carry one response in 16 ``clk_bb`` cycles,
+so a long run of reads sent faster than that fills the FIFO and groups are
+dropped.
 
 5.3 Output FIFO and drops
 -------------------------
 
-Groups pass through a FIFO of 256 words. A group is written only if N words are
-free when its first word is due. Otherwise the whole group is dropped and
+Groups pass through a FIFO of 256 words, a read queue of four words and the
+output register. A group is written only if N of the 256 words are free when
+its first word is due. Otherwise the whole group is dropped and
 DROP_COUNT increments, saturating at 0xFFFF. A drop never moves a sample to
 another lane or word, so the next group written starts with ``bb_out_first`` = 1
-and channel 0 of its first time in lane 0. Words of a group that was written are
-sent as one run unless a reset cuts the group short (section 7.2). A response is sent only between groups. When a response
-is pending at a group boundary, it is sent before the next group, so it waits at
-most the rest of one group.
+and channel 0 of its first time in lane 0. No other word comes between the
+words of a group, but ``bb_out_valid`` may be low between them. A response is
+sent only between groups. When a response is pending at a group boundary, it is
+sent before the next group, so it waits at most the rest of one group.
 
 6 Capture memory
 ================
@@ -498,7 +520,10 @@ counts as completed. So is a response that the ``clk_bb`` side presents at the
 first two ``clk_bb`` edges after ``rst_mod_n`` falls, before its synchronizer
 shows the reset, as with words loaded from the FIFO in that window
 (section 7.2). The sender must therefore resend any request whose
-completion it did not see, once ``bb_in_ready`` is high again. A word offered on
+completion it did not see, once ``bb_in_ready`` is high again. The link does
+not show a ``rst_mod_n``, and after it every register holds its reset value, so
+the system that drives ``rst_mod_n`` tells the sender, which writes its
+configuration again. A word offered on
 ``bb_in`` from the first cycle after a reset ends is accepted at the first edge
 at which ``bb_in_ready`` is high.
 
@@ -518,7 +543,8 @@ Capture memory read during a capture       Status BUSY, data 0. The capture is u
 CAPTURE armed while busy                   Ignored. The running capture continues and done stays 0.
 CAPTURE armed while done                   Done clears and a new capture starts.
 DELAY written while samples flow           Takes effect from the next sample written (section 4.4).
-CHANNEL_ENABLE written while samples flow  Applies from the next cycle. Lanes never move (section 4.3).
+CHANNEL_ENABLE written while samples flow  A write applied at edge W acts from W + 1, and lanes never move
+                                           (section 4.3).
 CAL_CTRL written during a period           Section 4.3. The accumulators are not cleared by the write.
 DROP_COUNT written in a cycle with a drop  The clear wins and that drop is not counted.
 OVERLOAD cleared in the cycle a flag sets  The set wins and the flag stays set (section 4.5).

@@ -158,12 +158,17 @@ edge of a period, steps the weights by the previous period's sums and restarts
 every accumulator with its own term in the same edge, which is the behaviour
 above. The first period after reset ends with sums of 0, so it steps nothing.
 ALIGN is read at the accumulating edge, so a new value applies from the next
-bank edge after the register write.
+bank edge after the register write. A write of CHANNEL_ENABLE or CAL_CTRL
+applied at edge W acts from edge W + 1, where the bank's clock stops or runs
+again with the channel's CHANNEL_ENABLE bit and its CAL_CTRL enable. When a
+stopped channel runs again, the bank's first terms take the recombined values
+held in the pipeline, each with the dither of the edge that accumulates it.
 
 The reference model's behavioural modulator injects the dither so that this sign
-convention converges. A dither bit of 1 lowers the first-stage decision level,
-and the dither returns after a round trip of 19 samples (8 x 2 + 3), so
-ALIGN = 19 is the correct alignment for the model's stimulus.
+convention converges. A dither bit of 1 raises the first-stage decision levels
+(it is subtracted from the quantizer's input), so it lowers c1. The dither
+returns after a round trip of 19 samples (8 x 2 + 3), so ALIGN = 19 is the
+correct alignment for the model's stimulus.
 
 3.5 Comb-integrator decimator
 -----------------------------
@@ -237,10 +242,12 @@ their timing at the ports are given in the interface document, section 4.5.
 The half-band filter has 31 taps g_0 to g_30. They are symmetric, g_15 is 2^16,
 every other odd tap is 0, and the even taps are signed integers of at most 18
 bits, designed by the reference model so that the taps sum to exactly 2^17.
-That leaves nine distinct values. The taps are generated into ``dbe_pkg``
-beside the seeds. They are a least-squares design with a passband to 0.175 of
-the 150 MS/s input rate (26.25 MHz), where the gain lies between -0.0021 and
-+0.0013 dB, and a stopband from 0.325 (48.75 MHz) below -72.5 dB. Output m is
+That leaves nine distinct values. Taps g_0 to g_14 are -40, 0, 189, 0, -574,
+0, 1389, 0, -2946, 0, 5873, 0, -12278, 0, 41155, and g_(30-i) = g_i. The taps
+are generated into ``dbe_pkg`` beside the seeds. They are a least-squares
+design with a passband to 0.175 of the 150 MS/s input rate (26.25 MHz), where
+the gain lies between -0.0021 and +0.0013 dB, and a stopband from 0.325
+(48.75 MHz) below -72.5 dB. Output m is
 
 .. code-block:: text
 
@@ -254,8 +261,11 @@ which rounds half up and saturates to 16 bits. The gain from x to s is exactly
 
 Bit c of CHANNEL_ENABLE stops the gated clock of channel c, which holds the
 recombination, correlators, comb-integrator and half-band state. The input
-registers, the dither generator and the capture path are not gated. A disabled
-channel's samples to its delay line are 0.
+registers, the dither generator and the capture path are not gated. A write of
+CHANNEL_ENABLE applied at edge W acts from edge W + 1. There the channel's gated
+clock (both recombination register stages, the comb-integrator and the
+half-band) stops or runs again with its bit, and a disabled channel's sample
+register loads 0, so its samples to its delay line are 0.
 
 The half-band decimation phase is one toggle register at block level, outside
 every channel clock gate and reset by the ``clk_mod`` reset. Every channel, every
@@ -287,8 +297,9 @@ interface document, section 6.
 The packer packs four consecutive sample times of all channels into a group of
 N 64-bit words and writes whole groups into a 256 x 64 asynchronous FIFO,
 built from two 256 x 32 two-port SRAMs with port A writing on ``clk_mod`` and
-port B reading on ``clk_bb``. A group is written only if N words are free at
-its first word, and is otherwise dropped whole and counted. The link parses
+port B reading on ``clk_bb``, followed by a read queue of four words and the
+output register. A group is written only if N of the FIFO's 256 words are free
+at its first word, and is otherwise dropped whole and counted. The link parses
 configuration packets from ``bb_in``, crosses each request to ``clk_mod``, and
 returns read responses on ``bb_out`` between groups. One request is in flight
 at a time. The formats and ordering rules are given in the interface document,
@@ -339,10 +350,10 @@ given in the table below.
 =====  ===============  =========  ==================================
 N      Sample words     Load       Empty FIFO to first drop
 =====  ===============  =========  ==================================
-2      37.5 M/s         37.5%      6.8 us
+2      37.5 M/s         37.5%      6.9 us
 3      56.25 M/s        56.25%     4.6 us
-4      75 M/s           75%        3.4 us
-5      93.75 M/s        93.75%     2.7 us
+4      75 M/s           75%        3.5 us
+5      93.75 M/s        93.75%     2.8 us
 =====  ===============  =========  ==================================
 
 Read responses use the spare words. At N = 5 the link has 6.25% to spare, so it
@@ -953,11 +964,12 @@ metal-only changes. The ports keep their names and take the widths of N = 4
 The RTL is release 1.2's copy with two more patches. ``dbe4/rtl.patch``
 names the top ``goldcrest_dbe4`` and sets its default channel count to 4.
 ``dbe4/link_ready.patch`` holds a read response in its slot until the
-request's handshake has returned. At four channels the link carries 75% of
-its load, a response can leave at the first group boundary before the
-acknowledgement has fallen, and ``bb_in_ready`` would then rise two
-``clk_bb`` cycles after the response, where the interface allows one. The
-cell name is given to the build's copy of the top, without a level of
+request's handshake has returned, so that ``bb_in_ready`` rises at the edge
+that takes the response. Without it a response can leave at a group boundary
+before the acknowledgement has returned, and ``bb_in_ready`` then rises two
+``clk_bb`` cycles after the response, as it can in release 1.2 (interface
+document, section 3.4). The cell name is given to the build's copy of the top,
+without a level of
 hierarchy, so that the flow and the sign-off find the tree roots
 (``u_clk_mod_mux*``), crossings and offsets under the same instance names as in
 the five-channel block. The testbench is the locked bench with
