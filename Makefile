@@ -638,7 +638,8 @@ signoff_run      = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_
 .PHONY: signoff-release signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-release: gds eco-reports eco-rerun views check-floorplan equiv scan-sim four-state check-hold check-clocks \
-         sram-slack die-check die-check-fault $(if $(LP),equiv-lp) $(if $(CHANNELS),check-floorplan-fault)
+         sram-slack die-check die-check-fault $(if $(LP),equiv-lp) $(if $(CHANNELS),check-floorplan-fault) \
+         $(if $(LP)$(CHANNELS),check-reset-crossing check-reset-crossing-fault)
 	$(signoff_run) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) check-views SIGNOFF_TIMING=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/timing
 	$(if $(ECO),$(MAKE) port-slack port-slack-fault)
@@ -735,7 +736,7 @@ ci:
 
 ci-steps: ci-model ci-function ci-floorplan ci-early ci-layout ci-eco ci-equiv ci-simulation ci-checks ci-faults \
           ci-views ci-die ci-eco1-equiv ci-eco1-signoff ci-lp-floorplan ci-lp-early ci-lp-equiv ci-lp-signoff \
-          ci-dbe4-floorplan ci-dbe4-early ci-dbe4-signoff ci-baseline
+          ci-dbe4-floorplan ci-dbe4-early ci-dbe4-signoff ci-baseline ci-reset-crossing
 
 ci-model:
 	@$(call timed,model,python3 model/check.py --quick)
@@ -859,6 +860,13 @@ ci-dbe4-signoff: ci-dbe4-flow
 	@$(call timed,dbe4 sign-off,signoff run signoff/$(BASE_DESIGN)4.toml -D build=$(DBE4_BUILD) -j $(SIGNOFF_CORES) \
 	    --only $(DBE4_CHECKS) --out $(SIGNOFF_OUT)/dbe4)
 
+# Reset domain crossings of releases 1.2 and 2.0, and the fault case
+.PHONY: ci-reset-crossing
+
+ci-reset-crossing:
+	@$(call timed,reset crossing,$(LP_MAKE) check-reset-crossing check-reset-crossing-fault \
+	    && $(DBE4_MAKE) check-reset-crossing)
+
 # ----------------------------------------------------------------------------
 # Equivalence and netlist simulation
 # ----------------------------------------------------------------------------
@@ -927,17 +935,45 @@ signoff-eco1: gds
 	$(ECO_MAKE) signoff
 
 # ----------------------------------------------------------------------------
+# Reset domain crossings
+# ----------------------------------------------------------------------------
+
+# No register cleared by one reset may take its next state through logic
+# alone from a flop that the other reset clears. Releases 1.0 and 1.1 carry
+# such a path into DROP_COUNT, so the check runs on releases 1.2 and 2.0, and
+# the fault case is release 1.0's RTL, where the path must be found.
+RESET_CROSSING   = python3 scripts/check_reset_crossing.py $(addprefix --liberty ,$(SLOW_LIBS)) \
+    --reset rst_mod_n --reset rst_bb_n
+
+.PHONY: check-reset-crossing check-reset-crossing-fault
+
+check-reset-crossing: $(RTL_FILES) scripts/check_reset_crossing.py
+	$(RESET_CROSSING) --top $(DESIGN) --work $(VERIF)/reset_crossing --report $(VERIF)/reset_crossing/report.txt \
+	    $(RTL_FILES)
+
+check-reset-crossing-fault: $(RELEASE_RTL) scripts/check_reset_crossing.py
+	mkdir -p $(VERIF)/faults
+	! $(RESET_CROSSING) --top $(BASE_DESIGN) --work $(VERIF)/faults/reset_crossing \
+	    --report $(VERIF)/faults/reset_crossing.txt $(RELEASE_RTL) > /dev/null
+	grep -q "^u_registers.drop_count (rst_mod_n) <- drop " $(VERIF)/faults/reset_crossing.txt \
+	    || { echo "check-reset-crossing-fault: the DROP_COUNT path was not found"; exit 1; }
+	@echo "check-reset-crossing-fault: PASSED, the DROP_COUNT path of release 1.0 was found"
+
+# ----------------------------------------------------------------------------
 # Release 1.2, a new layout of revision 0x02 for power
 # ----------------------------------------------------------------------------
 
-# The function is release 1.1's. Its RTL is release 1.0's with the ECO's
-# patches and then the clock gates of lp/rtl.patch, applied to copies in the
-# build's own folder; the testbench and model are the ECO's copies. The flow
-# is release 1.0's, with the settings of flow/settings_lp.tcl.
+# The function is release 1.1's with the link's reset handling mended. Its
+# RTL is release 1.0's with the ECO's patches, the clock gates of
+# lp/rtl.patch and the link mend of link_reset/rtl.patch, applied to copies
+# in the build's own folder. The testbench and model are the ECO's copies
+# with the link tests of link_reset/tb.patch. The flow is release 1.0's, with
+# the settings of flow/settings_lp.tcl.
 LP_DIR          := lp
 LP_BUILD        := build/$(BASE_DESIGN)_lp
 LP_SRC          := $(LP_BUILD)/src
-LP_PATCHES      := $(LP_DIR)/rtl.patch
+LINK_PATCHES    := link_reset/rtl.patch link_reset/tb.patch
+LP_PATCHES      := $(LP_DIR)/rtl.patch $(LINK_PATCHES)
 LP_SOURCES      := $(LP_SRC)/patched
 LP_MAKE         := $(MAKE) LP=1
 
@@ -954,6 +990,16 @@ $(LP_SOURCES): $(RELEASE_RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(ECO_P
 ifneq ($(LP),)
 $(call src,$(RTL_FILES)): $(LP_SOURCES)
 endif
+
+# The clock gates alone, which the module proofs of equiv-lp compare with
+# release 1.1
+LP_GATING_SRC   := $(LP_BUILD)/gating
+
+$(LP_GATING_SRC)/patched: $(RELEASE_RTL) $(ECO_PATCHES) $(LP_DIR)/rtl.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl tb model $(@D)/
+	for patch in $(ECO_PATCHES) $(LP_DIR)/rtl.patch; do patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
+	touch $@
 
 lp:
 	$(LP_MAKE) gds

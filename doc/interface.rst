@@ -138,8 +138,8 @@ alone. A no-operation header is consumed as a single word and starts nothing.
 Only one request is in flight at a time. ``bb_in_ready`` falls at the edge that
 accepts the last word of a read or a write, so the next word is not accepted
 before the request completes. It stays high between a write header and its data
-word, and after a no-operation word. ``bb_in_ready`` rises again when the
-request has completed, as follows:
+word, and after a no-operation word, unless a reset is asserted (section 7.3).
+``bb_in_ready`` rises again when the request has completed, as follows:
 
 * A write completes when the register write has been applied in the ``clk_mod``
   domain and its acknowledgement has returned to ``clk_bb``. A read sent after a
@@ -173,10 +173,11 @@ sample groups, never inside one (section 5.3).
 The link latencies are given in the table below in ``clk_bb`` cycles, with
 ``bb_out_ready`` held high. The request rows were measured in RTL simulation
 at N = 5, 150 MHz and 100 MHz, over the 497 writes and 1,466 reads of the
-testbench's twelve runs, and the reset rows over 40 resets of each domain. Each request or flush
-passes four synchronizer crossings, and in silicon each crossing can add one
-cycle of its destination clock, so a sender should wait on ``bb_in_ready`` and
-on the response rather than count cycles.
+testbench's twelve runs, and the reset rows over 40 resets of each domain at
+random points in the run ``test=reset_latency``, at N = 5 and N = 4. Each
+request passes four synchronizer crossings and each flush five, and in silicon
+each crossing can add one cycle of its destination clock, so a sender should
+wait on ``bb_in_ready`` and on the response rather than count cycles.
 
 =============================================  ===========  ========================================
 Interval                                       Measured     Note
@@ -191,8 +192,8 @@ Read response accepted to ``bb_in_ready``      0 to 2       Release 1.2. 0 when 
                                                             leaves before the request's
                                                             acknowledgement has returned. Release
                                                             2.0 (N = 4) gives 0
-``rst_bb_n`` rising to ``bb_in_ready``         10
-``rst_mod_n`` rising to ``bb_in_ready``        10
+``rst_bb_n`` rising to ``bb_in_ready``         10 to 12
+``rst_mod_n`` rising to ``bb_in_ready``        11 to 13
 =============================================  ===========  ========================================
 
 The request rows hold at N = 5. At N = 2 a read of CAPTURE_DATA is answered 7
@@ -409,7 +410,8 @@ dropped.
 Groups pass through a FIFO of 256 words, a read queue of four words and the
 output register. A group is written only if N of the 256 words are free when
 its first word is due. Otherwise the whole group is dropped and
-DROP_COUNT increments, saturating at 0xFFFF. A drop never moves a sample to
+DROP_COUNT increments at the third ``clk_mod`` edge after the one at which the
+first word was due, saturating at 0xFFFF. A drop never moves a sample to
 another lane or word, so the next group written starts with ``bb_out_first`` = 1
 and channel 0 of its first time in lane 0. No other word comes between the
 words of a group, but ``bb_out_valid`` may be low between them. A response is
@@ -491,6 +493,7 @@ Request in flight                      Not completed (section 7.3)              
 Sample stream after the flush          Sample time 0 is s[0] again, first whole    Sample times continue, first whole group
                                        group after the flush                       after the flush
 DROP_COUNT                             0                                           Kept, groups lost in the flush not counted
+                                                                                   (section 7.3)
 =====================================  ==========================================  ==========================================
 
 The ``clk_bb`` side learns of a ``clk_mod`` reset through a two-stage
@@ -507,12 +510,20 @@ word to be accepted. A reset of ``clk_bb`` clears ``bb_out_valid`` at once and
 can likewise cut a group short. Both resets together behave as both columns at
 once, with the registers at their reset values.
 
+A ``rst_mod_n`` that starts during the flush of an earlier reset repeats the
+flush, whichever phase of the flush it meets. ``bb_in_ready`` stays 0 until the
+repeated flush has ended.
+
 7.3 Requests across a reset
 ---------------------------
 
 A request in flight when either reset is asserted does not complete. A read
 gets no response, and a write is either applied intact or not at all, never
-with a wrong address or data. The request and response payload registers are
+with a wrong address or data. A write whose header has been accepted but not
+its data word is dropped, and the block expects a header again once
+``bb_in_ready`` is high. The fall of ``bb_in_ready`` between the header and the
+data word shows the sender that the write was cut, and the sender resends the
+whole write. The request and response payload registers are
 not reset, and they are loaded only with a new request or response after any
 flush has finished. A response word already presented on ``bb_out`` when
 ``rst_mod_n`` is asserted is delivered like any presented word, and its read
@@ -525,7 +536,13 @@ not show a ``rst_mod_n``, and after it every register holds its reset value, so
 the system that drives ``rst_mod_n`` tells the sender, which writes its
 configuration again. A word offered on
 ``bb_in`` from the first cycle after a reset ends is accepted at the first edge
-at which ``bb_in_ready`` is high.
+at which ``bb_in_ready`` is high. Once ``bb_in_ready`` has risen after the last
+reset, it stays high until the last word of a request is accepted, and every
+request accepted then completes.
+
+A ``rst_bb_n`` alone keeps DROP_COUNT. A group dropped in the ``clk_mod`` cycle
+in which ``rst_bb_n`` is asserted may be counted or not, and no other count is
+lost or added.
 
 8 Concurrent requests
 =====================
@@ -546,7 +563,8 @@ DELAY written while samples flow           Takes effect from the next sample wri
 CHANNEL_ENABLE written while samples flow  A write applied at edge W acts from W + 1, and lanes never move
                                            (section 4.3).
 CAL_CTRL written during a period           Section 4.3. The accumulators are not cleared by the write.
-DROP_COUNT written in a cycle with a drop  The clear wins and that drop is not counted.
+DROP_COUNT written in a cycle with a drop  The clear wins, and a drop counted at the edge that applies the
+                                           write is lost.
 OVERLOAD cleared in the cycle a flag sets  The set wins and the flag stays set (section 4.5).
 LEVEL_LIMIT written while levels flow      Applies from the edge after the write (section 4.5).
 Request in flight across either reset      Not completed, applied intact or not at all. A response presented

@@ -430,16 +430,24 @@ request and a level acknowledgement. The flush runs as follows:
    flush request, and the packer and the FIFO write side stop.
 2. The ``clk_bb`` side takes the flush at the first word boundary, when no word
    is presented or the presented word is being accepted. It empties the FIFO
-   read side and the response slot and loads no further word. It also stops
-   loading words as soon as it sees the ``clk_mod`` reset itself.
+   read side and the response slot, drops the packet that it is parsing and
+   loads no further word. It also stops loading words as soon as it sees the
+   ``clk_mod`` reset itself.
 3. Once the ``clk_mod`` side is out of reset, the ``clk_bb`` side acknowledges.
-4. The ``clk_mod`` side drops its request, the ``clk_bb`` side drops the
-   acknowledgement and runs again, and the ``clk_mod`` side runs when it sees
-   the acknowledgement fall. The packer starts at the next group boundary.
+4. The ``clk_mod`` side drops its request, and the ``clk_bb`` side drops the
+   acknowledgement. The ``clk_mod`` side runs when it sees the acknowledgement
+   fall, and one edge later raises a flush-done flag unless its domain is in
+   reset. The packer starts at the next group boundary.
+5. The ``clk_bb`` side runs again when it sees the flush-done flag.
 
-A ``clk_mod`` reset during a flush repeats it. ``bb_in_ready`` is high only
-while the ``clk_bb`` side runs and no request is in flight, so it is low
-during either reset and during the flush.
+The controller sees its own domain's reset two edges late, so it can drop the
+request just after a ``clk_mod`` reset has started. It then sees the reset
+before the handshake ends and raises the request again, so a ``clk_mod`` reset
+during a flush repeats it. Either reset clears the flush-done flag at once, and
+the flag is raised only after the last flush, so the ``clk_bb`` side takes no
+word before the repeated flush has ended. ``bb_in_ready`` is high only while
+the ``clk_bb`` side runs and no request is in flight, so it is low during
+either reset and during the flush.
 
 A request crosses as follows. The ``clk_bb`` side holds the request payload in
 registers that are not reset and raises the request. The ``clk_mod`` side, only
@@ -451,6 +459,17 @@ boundary. The request receiver on the ``clk_mod`` side is reset by ``rst_mod_n``
 alone. A write in flight when ``rst_bb_n`` asserts is therefore either
 completed with the held payload or never started, and a reset arriving during a
 configuration write cannot corrupt a register that it does not reset.
+
+Either reset clears some flops at once, at any point of the clock cycle. No
+register that the other reset alone clears takes its next state directly from
+such a flop, so a clear can never fall inside its setup and hold window. Where
+a value must pass, it passes through a synchronizer. DROP_COUNT counts the
+FIFO's drop flag, which ``rst_bb_n`` clears, two ``clk_mod`` edges late through
+one, so a ``rst_bb_n`` can at most lose the drop of the cycle in which it is
+asserted. The parser of the ``clk_bb`` side takes words by a copy of
+``bb_in_ready`` that only ``rst_bb_n`` clears. A word that this copy takes
+while a ``clk_mod`` reset has already cleared ``bb_in_ready`` is dropped by the
+flush that follows.
 
 A reset of ``clk_mod`` alone resets the registers, the datapath and the capture
 control, flushes the link and the FIFO, and restarts the sample times at s[0]. A

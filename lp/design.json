@@ -81,7 +81,10 @@
       "+test=gating",
       "+test=correlator",
       "+test=scan",
-      "+test=level +overload"
+      "+test=level +overload",
+      "+test=link_cut",
+      "+test=reset_repeat",
+      "+test=reset_latency"
     ]
   },
   "spec": "doc/plan.rst",
