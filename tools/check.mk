@@ -108,9 +108,11 @@ equiv-layout: $(CHECK_NETLIST) $(NETLIST) tools/equiv_layout.yaml scripts/prepar
 # standing for the enables that they replace. The proof of the whole top found
 # no relation between the free registers within its budget, so the top is
 # checked to differ only by the scan_en connections of the modules. The
-# netlist of the layout is proved against release 1.2's RTL by equiv.
+# netlist of the layout is proved against release 1.2's RTL by equiv. The
+# copy proved here has the clock gates alone; the link mend that release 1.2
+# also carries changes function and is checked by the testbench.
 LP_REFERENCE    := build/$(BASE_DESIGN)_eco1/src
-LP_SOURCE       := build/$(BASE_DESIGN)_lp/src
+LP_SOURCE       := build/$(BASE_DESIGN)_lp/gating
 LP_ITEMS        := channel0 channel1 channel2 channel3 channel4 registers packer
 LP_MODULE_channel0  := dbe_channel CHANNEL=0 clk rst_n
 LP_MODULE_channel1  := dbe_channel CHANNEL=1 clk rst_n
