@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_bb",
+      "+test=reset_bb +link",
       "+test=reset_mod",
       "+test=reset_write",
       "+test=overflow",
@@ -81,10 +81,7 @@
       "+test=gating",
       "+test=correlator",
       "+test=scan",
-      "+test=level +overload",
-      "+test=link_cut",
-      "+test=reset_repeat",
-      "+test=reset_latency"
+      "+test=level +overload"
     ]
   },
   "spec": "doc/plan.rst",

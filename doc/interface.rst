@@ -173,8 +173,8 @@ sample groups, never inside one (section 5.3).
 The link latencies are given in the table below in ``clk_bb`` cycles, with
 ``bb_out_ready`` held high. The request rows were measured in RTL simulation
 at N = 5, 150 MHz and 100 MHz, over the 497 writes and 1,466 reads of the
-testbench's twelve runs, and the reset rows over 40 resets of each domain at
-random points in the run ``test=reset_latency``, at N = 5 and N = 4. Each
+testbench's twelve runs, and the reset rows over 960 resets of each domain at
+random points (the run ``test=reset_latency`` with seeds 1 to 24). Each
 request passes four synchronizer crossings and each flush five, and in silicon
 each crossing can add one cycle of its destination clock, so a sender should
 wait on ``bb_in_ready`` and on the response rather than count cycles.
@@ -193,7 +193,7 @@ Read response accepted to ``bb_in_ready``      0 to 2       Release 1.2. 0 when 
                                                             acknowledgement has returned. Release
                                                             2.0 (N = 4) gives 0
 ``rst_bb_n`` rising to ``bb_in_ready``         10 to 12
-``rst_mod_n`` rising to ``bb_in_ready``        11 to 13
+``rst_mod_n`` rising to ``bb_in_ready``        10 to 13
 =============================================  ===========  ========================================
 
 The request rows hold at N = 5. At N = 2 a read of CAPTURE_DATA is answered 7

@@ -83,8 +83,8 @@ max    = 0.5
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.read_gray", "u_fifo.write_gray", "u_link_bb.flush_ack", "u_link_bb.request", "u_link_bb.response_ack", "u_link_mod.flush_request", "u_link_mod.request_ack", "u_link_mod.response_request"]
-reason = "FIFO pointers cross in Gray code, and the request, response and flush handshakes cross as four-phase levels, each through a two-stage synchronizer"
+from   = ["u_fifo.read_gray", "u_fifo.write_gray", "u_link_bb.flush_ack", "u_link_bb.request", "u_link_bb.response_ack", "u_link_mod.flush_request", "u_link_mod.request_ack", "u_link_mod.response_request", "u_link_mod.flush_done"]
+reason = "FIFO pointers cross in Gray code, the request, response and flush handshakes cross as four-phase levels, and the flush-done flag as a level that changes only after the flush handshake, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
