@@ -928,7 +928,12 @@ placement, gave 0.566 ns at the slow corner in run 019 and 0.608 ns in run
 021 (``make LP=1 check-clocks-trial``), and the final layouts gave 0.516 and
 0.558 ns (``make LP=1 check-clocks``). The estimate runs up to 0.05 ns above
 the extraction, so the trial check is a warning before routing, and the limit
-is judged on the final layout. A gate's clock
+is judged on the final layout. The layout of the mended link (run 025) gave a
+main group reaching 0.10 ns past its mean, an early group reaching 0.09 ns
+before its mean and a lead 0.03 ns above the target, so the 0.4 ns offset gave
+0.617 ns. Release 1.2 therefore takes an offset of 0.35 ns
+(``flow/settings_lp.tcl``), which gave 0.498 ns with the early group 0.369 ns
+ahead. A gate's clock
 arrives 0.5 to 0.8 ns ahead of its registers, so its enable has that much less
 time than a register path. The enables come from one register through one or
 two gates (``decim_phase``, the write strobe, the packer's sample time), and

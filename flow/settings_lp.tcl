@@ -15,3 +15,10 @@ set core_outline       {2623.68 1738.80}
 # Leaf clusters of up to 20 sinks instead of 8. In the first layout the tree
 # builder still made 1,979 leaves against release 1.0's 2,005.
 set cts_cluster_size   20
+
+# The early group's lead. With the link mend the tree gave a main group
+# reaching 0.10 ns past its mean, an early group reaching 0.09 ns before its
+# mean, and a lead 0.03 ns above the target, so 0.40 gave a skew of 0.617 ns
+# at the slow corner. A target of 0.35 ns gave 0.498 ns, with the early group
+# 0.369 ns ahead (run 025).
+set early_offset       0.35
