@@ -120,8 +120,14 @@ if {![llength $interface_pins] || ![llength $sram_pins]} {
 }
 
 # The tree builder turns these latencies into skew on purpose and then
-# removes them.
-set_clock_latency -$early_offset [concat $interface_pins $sram_pins]
+# removes them. A layout may give the SRAM clock pins a lead of their own
+# (sram_offset), which their read paths can afford.
+if {[info exists sram_offset]} {
+    set_clock_latency -$early_offset $interface_pins
+    set_clock_latency -$sram_offset $sram_pins
+} else {
+    set_clock_latency -$early_offset [concat $interface_pins $sram_pins]
+}
 
 # ----------------------------------------------------------------------------
 # Clock trees

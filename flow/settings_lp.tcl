@@ -16,9 +16,12 @@ set core_outline       {2623.68 1738.80}
 # builder still made 1,979 leaves against release 1.0's 2,005.
 set cts_cluster_size   20
 
-# The early group's lead. With the link mend the tree gave a main group
-# reaching 0.10 ns past its mean, an early group reaching 0.09 ns before its
-# mean, and a lead 0.03 ns above the target, so 0.40 gave a skew of 0.617 ns
-# at the slow corner. A target of 0.35 ns gave 0.498 ns, with the early group
-# 0.369 ns ahead (run 025).
-set early_offset       0.35
+# The SRAM clock pins' lead. With the link mend and the early group 0.40 ns
+# ahead, the tree gave a clk_mod skew of 0.617 ns at the slow corner, and
+# its three earliest sinks were SRAM clock pins, up to 0.09 ns ahead of the
+# interface registers. A smaller lead for the interface registers (0.35 ns
+# gave 0.498 ns) adds hold buffers on the modulator inputs, which toggle
+# every cycle and took release 1.2 over its power target. The SRAM clock pins
+# therefore lead by 0.30 ns, which their read slack of about 0.9 ns affords,
+# and the interface registers keep 0.40 ns.
+set sram_offset        0.30
