@@ -16,7 +16,8 @@ edge of its life, and R27 to R32 from a reading of release 1.2's power change
 against the documents, the RTL, the flow and release 1.1's per-instance
 power, R33 to R37 from a reading of the four-channel derivative
 against the documents, RTL, testbench, model, flow and floorplan check, and
-R38 from the derivative's testbench. The findings are given in the table below. Severity is high where
+R38 from the derivative's testbench, and R39 to R41 from cases of the link's
+reset handling that the testbench did not reach. The findings are given in the table below. Severity is high where
 the block would give wrong data or fail a limit, medium where a margin or a
 corner case fails, and low where only the project's process is at risk.
 
@@ -468,6 +469,45 @@ sign-off. Testbench runs are named by their ``test`` argument.
      - The testbench's capture run, which failed without the patch (run 022)
        and passes with it (run 023).
      - Release 2.0
+   * - R39
+     - A write cut by ``rst_mod_n`` between its header and its data word is
+       applied with the header as its data. The parser keeps PARSE_DATA across
+       the flush, takes the resent header as the data word, and then parses
+       the data word as a header.
+     - High
+     - ``link_reset/rtl.patch`` returns the parser to PARSE_IDLE on any flush,
+       so the sender resends the whole write.
+     - The testbench's link_cut run, which fails on the earlier RTL and
+       passes on the mended RTL (run 025).
+     - Releases 1.2 and 2.0
+   * - R40
+     - A second ``rst_mod_n`` 2 to 5 ``clk_bb`` edges into the flush of a
+       first one lets ``bb_in_ready`` rise before the repeated flush, and a
+       write taken then is lost. The ``clk_mod`` flush controller sees its
+       own reset two edges late and can drop its request just after that
+       reset starts, and the ``clk_bb`` side runs as soon as the request
+       falls.
+     - High
+     - The controller raises a flush-done flag one edge after it runs, which
+       either reset clears at once, and the ``clk_bb`` side takes no word
+       until it sees that flag.
+     - The testbench's reset_repeat run (385 second resets), which fails on
+       the earlier RTL and passes on the mended RTL (run 025).
+     - Releases 1.2 and 2.0
+   * - R41
+     - DROP_COUNT, which only ``rst_mod_n`` resets, takes the FIFO's drop
+       flag, which ``rst_bb_n`` clears at any point of the cycle, so a
+       ``rst_bb_n`` can corrupt the count. The ``clk_bb`` parser likewise
+       takes its next state from ``bb_in_ready``, which ``rst_mod_n`` clears
+       at once.
+     - High
+     - The drop flag reaches the count through a synchronizer, and the parser
+       takes words by a copy of ``bb_in_ready`` that only ``rst_bb_n``
+       clears.
+     - ``make check-reset-crossing``, which finds these four paths in release
+       1.0's RTL and none in releases 1.2 and 2.0. The simulator runs with zero
+       delay and cannot show the fault.
+     - Releases 1.2 and 2.0
 
 2 Coverage by stage
 ===================
@@ -484,4 +524,6 @@ sign-off (runs 014 and 015), R26 by the testbench of both releases
 (run 017), R30 by the analysis record (run 018) and R27 to R29, R31 and R32
 by release 1.2's layout, own checks and sign-off (run 019). R33 to R38 are
 covered by release 2.0's layouts, own checks and sign-off (runs 022 and 023)
-and by the clean ``make signoff`` of the four releases (run 024).
+and by the clean ``make signoff`` of the four releases (run 024). R39 to
+R41 are covered by the testbench and the reset crossing check of releases 1.2
+and 2.0 and by their new layouts and sign-off (run 025).

@@ -593,7 +593,7 @@ Item                       Release 2.0 against release 1.2
 Ports                      Same names. ``mod_code1[127:0]``,
                            ``mod_code2[95:0]``, ``mod_dither[31:0]`` and
                            ``mod_level[31:0]``, 429 signal pins
-Outline, LEF               2,397.12 by 1,598.94 um (3.833 mm2) against
+Outline, LEF               2,398.56 by 1,602.72 um (3.844 mm2) against
                            2,664.00 by 1,776.60 um. Pins by interface on the
                            same edges, at new positions (section 14.1)
 Power and grid             Same layers, widths and pitch, new strap positions
@@ -609,10 +609,10 @@ Scan                       16 chains of 793 to 794 flops
 Spare cells                96 groups for metal-only changes (section 14.2)
 =========================  ===================================================
 
-The link latencies of section 3.4 of the interface document were measured at
+The request rows of section 3.4 of the interface document were measured at
 N = 5 and were not measured again at N = 4. The testbench holds the
-derivative to the same bounds on ``bb_in_ready`` after a write and after a
-read response.
+derivative to the write row, to 0 cycles from a read response to
+``bb_in_ready`` and to the reset rows.
 
 14.1 Pins and supplies
 ----------------------
@@ -626,39 +626,39 @@ section 2.
 =====  =======  =====================  ====  =========  ======  =========  =======
 Edge   Channel  Port                   Pins  Direction  Layer   From (um)  To (um)
 =====  =======  =====================  ====  =========  ======  =========  =======
-west   0        ``mod_code1[31:0]``    32    input      Metal3  1254.54    1569.96
-west   0        ``mod_code2[23:0]``    24    input      Metal3  1238.16    1548.54
-west   0        ``mod_dither[7:0]``    8     output     Metal3  1233.12    1532.58
-west   0        ``mod_level[7:0]``     8     output     Metal3  1190.28    1227.66
-west   1        ``mod_code1[63:32]``   32    input      Metal3  869.40     1184.82
-west   1        ``mod_code2[47:24]``   24    input      Metal3  853.02     1163.40
-west   1        ``mod_dither[15:8]``   8     output     Metal3  847.98     1147.44
-west   1        ``mod_level[15:8]``    8     output     Metal3  805.14     842.52
-west   2        ``mod_code1[95:64]``   32    input      Metal3  483.84     799.68
-west   2        ``mod_code2[71:48]``   24    input      Metal3  467.88     778.26
-west   2        ``mod_dither[23:16]``  8     output     Metal3  462.42     762.30
-west   2        ``mod_level[23:16]``   8     output     Metal3  420.00     457.38
-west   3        ``mod_code1[127:96]``  32    input      Metal3  98.70      414.54
-west   3        ``mod_code2[95:72]``   24    input      Metal3  82.74      393.12
-west   3        ``mod_dither[31:24]``  8     output     Metal3  77.28      377.16
+west   0        ``mod_code1[31:0]``    32    input      Metal3  1257.48    1573.74
+west   0        ``mod_code2[23:0]``    24    input      Metal3  1241.52    1552.32
+west   0        ``mod_dither[7:0]``    8     output     Metal3  1236.06    1536.36
+west   0        ``mod_level[7:0]``     8     output     Metal3  1193.22    1230.60
+west   1        ``mod_code1[63:32]``   32    input      Metal3  871.08     1187.76
+west   1        ``mod_code2[47:24]``   24    input      Metal3  855.12     1166.34
+west   1        ``mod_dither[15:8]``   8     output     Metal3  849.66     1149.96
+west   1        ``mod_level[15:8]``    8     output     Metal3  806.82     844.62
+west   2        ``mod_code1[95:64]``   32    input      Metal3  485.10     801.36
+west   2        ``mod_code2[71:48]``   24    input      Metal3  469.14     779.94
+west   2        ``mod_dither[23:16]``  8     output     Metal3  463.68     763.98
+west   2        ``mod_level[23:16]``   8     output     Metal3  420.84     458.22
+west   3        ``mod_code1[127:96]``  32    input      Metal3  99.12      415.38
+west   3        ``mod_code2[95:72]``   24    input      Metal3  82.74      393.96
+west   3        ``mod_dither[31:24]``  8     output     Metal3  77.70      378.00
 west   3        ``mod_level[31:24]``   8     output     Metal3  34.44      72.24
 west   -        ``rst_mod_n``          1     input      Metal3  29.40      29.40
 west   -        ``clk_mod``            1     input      Metal3  23.94      23.94
-east   -        ``bb_out_data[63:0]``  64    output     Metal3  28.98      1569.96
-east   -        ``bb_out_valid``       1     output     Metal3  883.68     883.68
-east   -        ``bb_out_ready``       1     input      Metal3  862.26     862.26
-east   -        ``bb_out_first``       1     output     Metal3  840.84     840.84
-east   -        ``bb_out_resp``        1     output     Metal3  819.42     819.42
-east   -        ``clk_bb``             1     input      Metal3  799.68     799.68
-east   -        ``rst_bb_n``           1     input      Metal3  779.52     779.52
-east   -        ``bb_in_valid``        1     input      Metal3  768.18     768.18
-east   -        ``bb_in_ready``        1     output     Metal3  756.84     756.84
-east   -        ``bb_in_data[31:0]``   32    input      Metal3  392.70     745.50
-south  -        ``scan_in[15:0]``      16    input      Metal2  120.00     2213.76
-south  -        ``scan_out[15:0]``     16    output     Metal2  183.36     2277.12
-south  -        ``scan_en``            1     input      Metal2  1135.20    1135.20
-south  -        ``clk_scan``           1     input      Metal2  1198.56    1198.56
-south  -        ``scan_mode``          1     input      Metal2  1261.92    1261.92
+east   -        ``bb_out_data[63:0]``  64    output     Metal3  28.98      1573.74
+east   -        ``bb_out_valid``       1     output     Metal3  885.78     885.78
+east   -        ``bb_out_ready``       1     input      Metal3  864.36     864.36
+east   -        ``bb_out_first``       1     output     Metal3  842.94     842.94
+east   -        ``bb_out_resp``        1     output     Metal3  821.52     821.52
+east   -        ``clk_bb``             1     input      Metal3  801.36     801.36
+east   -        ``rst_bb_n``           1     input      Metal3  781.20     781.20
+east   -        ``bb_in_valid``        1     input      Metal3  769.86     769.86
+east   -        ``bb_in_ready``        1     output     Metal3  758.52     758.52
+east   -        ``bb_in_data[31:0]``   32    input      Metal3  393.54     747.18
+south  -        ``scan_in[15:0]``      16    input      Metal2  120.00     2214.72
+south  -        ``scan_out[15:0]``     16    output     Metal2  183.84     2278.56
+south  -        ``scan_en``            1     input      Metal2  1135.68    1135.68
+south  -        ``clk_scan``           1     input      Metal2  1199.52    1199.52
+south  -        ``scan_mode``          1     input      Metal2  1262.88    1262.88
 =====  =======  =====================  ====  =========  ======  =========  =======
 
 The supply pins are given in the table below, generated with the signal pins.
@@ -670,14 +670,14 @@ pitch.
 ===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
 Net  Layer      Shape   Count  Direction   Width (um)  Pitch (um)  First (um)  Last (um)  Extent (um)
 ===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
-VDD  TopMetal1  straps  47     vertical    2.20        50.40       57.96       2376.36    2.40 to 1596.54
-VDD  TopMetal1  ring    2      vertical    5.00        -           6.16        2390.96    2.40 to 1596.54
-VDD  TopMetal2  straps  31     horizontal  2.20        50.40       56.70       1568.70    3.66 to 2393.46
-VDD  TopMetal2  ring    2      horizontal  5.00        -           4.90        1594.04    3.66 to 2393.46
-VSS  TopMetal1  straps  47     vertical    2.20        50.40       32.76       2351.16    2.40 to 1596.54
-VSS  TopMetal1  ring    2      vertical    5.00        -           13.16       2383.96    9.40 to 1589.54
-VSS  TopMetal2  straps  31     horizontal  2.20        50.40       31.50       1543.50    3.66 to 2393.46
-VSS  TopMetal2  ring    2      horizontal  5.00        -           11.90       1587.04    10.66 to 2386.46
+VDD  TopMetal1  straps  47     vertical    2.20        50.40       57.96       2376.36    2.40 to 1600.32
+VDD  TopMetal1  ring    2      vertical    5.00        -           6.16        2392.40    2.40 to 1600.32
+VDD  TopMetal2  straps  31     horizontal  2.20        50.40       56.70       1568.70    3.66 to 2394.90
+VDD  TopMetal2  ring    2      horizontal  5.00        -           4.90        1597.82    3.66 to 2394.90
+VSS  TopMetal1  straps  47     vertical    2.20        50.40       32.76       2351.16    2.40 to 1600.32
+VSS  TopMetal1  ring    2      vertical    5.00        -           13.16       2385.40    9.40 to 1593.32
+VSS  TopMetal2  straps  31     horizontal  2.20        50.40       31.50       1543.50    3.66 to 2394.90
+VSS  TopMetal2  ring    2      horizontal  5.00        -           11.90       1590.82    10.66 to 2387.90
 ===  =========  ======  =====  ==========  ==========  ==========  ==========  =========  ================
 
 14.2 Spare cells
@@ -686,7 +686,7 @@ VSS  TopMetal2  ring    2      horizontal  5.00        -           11.90       1
 The base layers carry 96 groups of spare cells, each of two NAND2, two NOR2,
 two inverters, an AOI21, a MUX2, a buffer and a scan flip-flop with reset
 (``sg13g2_sdfrbpq_1``), with a tie-low and a tie-high cell of its own. Every
-point of the standard-cell area lies within 150 um of a group. A metal-only
+point of the standard-cell area lies within 150.5 um of a group. A metal-only
 change reconnects a group's cells, whose inputs are tied and outputs open, and
 leaves the base layers as they are. The spare flop is clocked from a nearby
 ``clk_mod`` leaf with D, scan enable and scan data tied low and RESET_B tied

@@ -928,12 +928,16 @@ placement, gave 0.566 ns at the slow corner in run 019 and 0.608 ns in run
 021 (``make LP=1 check-clocks-trial``), and the final layouts gave 0.516 and
 0.558 ns (``make LP=1 check-clocks``). The estimate runs up to 0.05 ns above
 the extraction, so the trial check is a warning before routing, and the limit
-is judged on the final layout. The layout of the mended link (run 025) gave a
-main group reaching 0.10 ns past its mean, an early group reaching 0.09 ns
-before its mean and a lead 0.03 ns above the target, so the 0.4 ns offset gave
-0.617 ns. Release 1.2 therefore takes an offset of 0.35 ns
-(``flow/settings_lp.tcl``), which gave 0.498 ns with the early group 0.369 ns
-ahead. A gate's clock
+is judged on the final layout. The layout of the mended link (run 025) gave
+0.617 ns with the early group 0.40 ns ahead, and its three earliest sinks were
+SRAM clock pins, up to 0.09 ns ahead of the interface registers. A lead of
+0.35 ns for the whole group gave 0.498 ns, but it added hold buffers on the
+modulator inputs, which toggle every cycle, and took the power to 198.14 mW.
+Release 1.2 therefore gives the SRAM clock pins a lead of their own of
+0.30 ns (``sram_offset`` in ``flow/settings_lp.tcl``), which their read slack
+of about 0.9 ns affords, and keeps 0.40 ns for the interface registers. That
+layout gives 0.539 ns at the slow corner, with the early group 0.393 ns ahead,
+and 195.93 mW. A gate's clock
 arrives 0.5 to 0.8 ns ahead of its registers, so its enable has that much less
 time than a register path. The enables come from one register through one or
 two gates (``decim_phase``, the write strobe, the packer's sample time), and
@@ -1016,21 +1020,22 @@ channels, with the same 1%).
 .. code-block:: text
 
                            Bound's estimate    Synthesis, N = 4
-   cell area, scan size    1.489 mm2           1.469 mm2
+   cell area, scan size    1.489 mm2           1.472 mm2
    spare share, 1%         included            0.015 mm2
    macro area              0.795 mm2           0.795 mm2
-   core area at 62%        3.684 mm2           3.676 mm2
+   core area at 62%        3.684 mm2           3.681 mm2
    die width W from        (W - 40.32) * (W / 1.5 - 37.80) = core area
-   core width              2,359.20 um         2,356.80 um
-   core height             1,564.92 um         1,561.14 um
-   rows of 3.78 um         414                 413
-   die                     2,399.52 x          2,397.12 x
-                           1,602.72 um         1,598.94 um
-   die area                3.846 mm2           3.833 mm2
+   core width              2,359.20 um         2,358.24 um
+   core height             1,564.92 um         1,564.92 um
+   rows of 3.78 um         414                 414
+   die                     2,399.52 x          2,398.56 x
+                           1,602.72 um         1,602.72 um
+   die area                3.846 mm2           3.844 mm2
 
-The derivative's own synthesis (80,816 cells, 12,691 registers) gives a core
-2.40 um narrower than the bound's, so the outline is the derived one and the
-bound holds with 13,100 um2 to spare.
+The derivative's own synthesis with the link mend (80,953 cells, 12,697
+registers, run 025) gives a core 0.96 um narrower than the bound's and as
+tall, so the outline is the derived one and the bound holds with 1,750 um2 to
+spare.
 A derived core beyond the bound would be cut back to it
 (``core_outline_max``), with the utilization rising instead. The derivative
 does not take release 1.2's ``core_outline``.
@@ -1038,7 +1043,7 @@ does not take release 1.2's ``core_outline``.
 14.3 Placement of units and macros
 ----------------------------------
 
-At this outline the core is 2,357 um wide, while release 1.0's macro rows (two
+At this outline the core is 2,358 um wide, while release 1.0's macro rows (two
 capture memories and a FIFO half, with their gaps and the west halo) need
 2,391.79 um. The floorplan is therefore drawn again from the data flow at
 N = 4 (``macro_arrangement`` set to ``four_channel``), and a macro that does
@@ -1049,13 +1054,13 @@ given in the table below, with the lower-left corners of the final layout.
 Group       Macros                             Orientation  Lower left (um)         Pins face
 ==========  =================================  ===========  ======================  ==========================
 North row   Capture ch0, capture ch1           R0           310.56 and 1,135.04,    South, into the core
-                                                            1,461.26
+                                                            1,465.04
 South row   Capture ch3, capture ch2           MX           310.56 and 1,135.04,    North, into the core
                                                             18.90
-FIFO        Low half (bits 31:0)               R0           1,673.76, 914.76        South, to the link
-FIFO        High half (bits 63:32)             MX           1,673.76, 547.21        North, to the link
-Delay       Column of ch0 to ch3, ch0 on top   R0 and MX    1,004.16, 275.94 to     Face to face in pairs
-                                                            1,323.82 (top)
+FIFO        Low half (bits 31:0)               R0           1,675.20, 918.54        South, to the link
+FIFO        High half (bits 63:32)             MX           1,675.20, 547.21        North, to the link
+Delay       Column of ch0 to ch3, ch0 on top   R0 and MX    1,005.60, 279.72 to     Face to face in pairs
+                                                            1,190.63 (top)
 ==========  =================================  ===========  ======================  ==========================
 
 The rows start at the east side of the 250 um west column and its halo, so the
@@ -1109,7 +1114,7 @@ The groups stand on a grid of 12 by 8 over the core, 196.4 by 195.1 um apart,
 and a grid point that falls on a macro or its halo moves to the nearest free
 place 10 um clear of the halo. The stage reports the distance from every point
 of the standard-cell area, sampled every 10 um, to its nearest group, and on
-this outline it is at most 149.3 um. The 96 groups hold 960 spare cells and
+this outline it is at most 150.5 um (run 025). The 96 groups hold 960 spare cells and
 192 tie cells, 14,806 um2, about 1.0% of the block's standard cells by count
 and 0.9% by area. The spare share of section 14.2 covers them.
 
@@ -1147,6 +1152,6 @@ write side to about 2.36 + 0.80 = 3.16 mm, against 4.36 mm in release 1.0, so
 the insertion has more room to the 3.0 ns limit than the offset needs, and
 the hold budget of section 10 still rests on an early group about 0.4 ns
 ahead. The offset therefore stays at 0.40 ns. The final layout gives a
-``clk_mod`` skew of 0.541 ns and an insertion of 2.453 ns at the slow corner,
-with the early group 0.423 ns ahead (``make CHANNELS=4 check-clocks``,
-run 023).
+``clk_mod`` skew of 0.534 ns and an insertion of 2.187 ns at the slow corner,
+with the early group 0.412 ns ahead (``make CHANNELS=4 check-clocks``,
+run 025).
