@@ -29,12 +29,14 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 016    54728e8    5          release     +0.305     0           +0.020     0      0          121,642     2,014,898
 017    5539089    5          function
 018    8626d26    5          power
-019    d0163c2    5          sign-off   +0.062     0           +0.032     1      0          113,477     1,946,254
+019    d0163c2    5          sign-off    +0.062     0           +0.032     1      0          113,477     1,946,254
 020    fae3fcb    5          release
-021    0b0d341    5          release    +0.100     0           +0.026     1      0          113,279     1,945,539
-022    917d89e    4          sign-off   +0.275     0           +0.028     7      0          94,149      1,611,474
-023    d6742ab    4          sign-off   +0.227     0           +0.028     27     0          92,763      1,590,822
+021    0b0d341    5          release     +0.100     0           +0.026     1      0          113,279     1,945,539
+022    917d89e    4          sign-off    +0.275     0           +0.028     7      0          94,149      1,611,474
+023    d6742ab    4          sign-off    +0.227     0           +0.028     27     0          92,763      1,590,822
 024    363253e    4 and 5    release
+025    990f282    5          sign-off    +0.222     0           +0.026     5      0          113,893     1,945,323
+025    990f282    4          sign-off    +0.368     0           +0.030     63     0          92,859      1,597,392
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
@@ -60,7 +62,8 @@ check failed, and run 021 is release 1.2 built and signed off again with the
 fix. Runs 022 and 023 are the layouts of release 2.0, the four-channel
 derivative ``goldcrest_dbe4``, whose figures are the flow's cells and area
 and the sign-off's slack; run 022's RTL lacked the link fix. Run 024 is the clean ``make signoff`` of all
-four releases. Overflow counts gcell edges
+four releases. Run 025 is releases 1.2 and 2.0 laid out again with the mend
+of the link's reset handling and signed off, one row each. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
 
 RTL freeze
