@@ -148,6 +148,14 @@ The verdicts, as the runs printed them:
    SIGNOFF PASS goldcrest_dbe_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS goldcrest_dbe4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+A second sign-off of each database with the release bars (``signoff run
+... --release``), which also compares the recorded figures, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS goldcrest_dbe_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS goldcrest_dbe4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Every own check of ``make signoff``'s release step passed on both databases,
 with the fault cases and the reset crossing check and its fault case, but
 for release 1.2's Liberty view at the slow corner. Its hold arc at
