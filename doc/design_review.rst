@@ -187,9 +187,10 @@ sign-off. Testbench runs are named by their ``test`` argument.
        half-loaded request payload that the ``clk_mod`` side then applies, so a
        register that the reset does not touch is corrupted.
      - High
-     - The request and response payload registers are not reset, and they are
-       loaded only with a new request or response after any flush has
-       finished.
+     - The request and response payload registers are not reset. The
+       ``clk_mod`` side copies the request payload only for a request raised
+       after any flush has finished, and the response payload is loaded only
+       with a new response after any flush has finished.
      - ``test=reset_write`` asserts ``rst_bb_n`` at several points of a write,
        from between its header and data word to after its completion, and
        checks that the register holds either its old or its new value.

@@ -184,9 +184,12 @@ Interval                                       Measured     Note
 =============================================  ===========  ========================================
 Write data word accepted to ``bb_in_ready``    9
 Read header accepted to response presented     8 to 13      Includes the wait for a group boundary,
-                                                            22 for one read in the capture run
+                                                            22 for one read in the capture run.
+                                                            Reads of CAPTURE_DATA: 7 to 14 at
+                                                            N = 5, 7 to 12 at N = 2
 Read header accepted to ``bb_in_ready``        10 to 14     Response accepted at once, 23 for that
-                                                            read
+                                                            read; up to 15 for reads of
+                                                            CAPTURE_DATA at N = 5
 Read response accepted to ``bb_in_ready``      0 to 2       Release 1.2. 0 when it rises at the
                                                             accepting edge, 2 when the response
                                                             leaves before the request's
@@ -196,10 +199,9 @@ Read response accepted to ``bb_in_ready``      0 to 2       Release 1.2. 0 when 
 ``rst_mod_n`` rising to ``bb_in_ready``        10 to 13
 =============================================  ===========  ========================================
 
-The request rows hold at N = 5. At N = 2 a read of CAPTURE_DATA is answered 7
-cycles after its header is accepted, below the 8 given for the response. In
-simulation with these clocks the write row holds for every write that no reset
-interrupts, also while ``bb_out_ready`` toggles.
+The request rows hold at N = 5. In simulation with these clocks the write row
+holds for every write that no reset interrupts, also while ``bb_out_ready``
+toggles.
 
 4 Registers
 ===========
@@ -524,8 +526,9 @@ its data word is dropped, and the block expects a header again once
 ``bb_in_ready`` is high. The fall of ``bb_in_ready`` between the header and the
 data word shows the sender that the write was cut, and the sender resends the
 whole write. The request and response payload registers are
-not reset, and they are loaded only with a new request or response after any
-flush has finished. A response word already presented on ``bb_out`` when
+not reset. The ``clk_mod`` side copies the request payload only for a request
+raised after any flush has finished, and the response payload is loaded only
+with a new response after any flush has finished. A response word already presented on ``bb_out`` when
 ``rst_mod_n`` is asserted is delivered like any presented word, and its read
 counts as completed. So is a response that the ``clk_bb`` side presents at the
 first two ``clk_bb`` edges after ``rst_mod_n`` falls, before its synchronizer
