@@ -59,6 +59,9 @@ set signal_layers      Metal1-Metal5
 set clock_layers       Metal3-Metal5
 set place_density      0.68
 set place_setup_margin 0.0
+set port_buffers_at_pins 0
+set port_buffer_reach 40.0
+set root_input_buffer  ""
 
 # ----------------------------------------------------------------------------
 # Clock trees

@@ -42,3 +42,13 @@ set tie_low_cell       sg13g2_tielo
 
 # Release 1.2's leaf clusters of up to 20 sinks.
 set cts_cluster_size   20
+
+# ----------------------------------------------------------------------------
+# Port buffers and clock roots
+# ----------------------------------------------------------------------------
+
+# Port buffers held beside their pins, and buffers on the root multiplexers'
+# select and scan clock inputs, so that the timing views and sign-off see the
+# same edges at the ports and at the roots (place_detail.tcl).
+set port_buffers_at_pins 1
+set root_input_buffer  sg13g2_buf_4

@@ -25,3 +25,13 @@ set cts_cluster_size   20
 # therefore lead by 0.30 ns, which their read slack of about 0.9 ns affords,
 # and the interface registers keep 0.40 ns.
 set sram_offset        0.30
+
+# ----------------------------------------------------------------------------
+# Port buffers and clock roots
+# ----------------------------------------------------------------------------
+
+# Port buffers held beside their pins, and buffers on the root multiplexers'
+# select and scan clock inputs, so that the timing views and sign-off see the
+# same edges at the ports and at the roots (place_detail.tcl).
+set port_buffers_at_pins 1
+set root_input_buffer  sg13g2_buf_4
