@@ -26,6 +26,7 @@ set stage_scenes {}
 # in one scene per corner.
 proc load_stage {db {mode func}} {
     read_db $db
+    complete_macro_gate_areas
     set sdc $::env([string toupper SDC_$mode])
     if {[llength $::stage_corners] > 1} {
         add_mode $mode $sdc
@@ -36,6 +37,40 @@ proc load_stage {db {mode func}} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set_dont_use $::env(DONT_USE)
+}
+
+# The SRAMs' LEFs give the gate area of each input for Metal3 alone, and the
+# layout tool's antenna check then leaves the Metal1 and Metal2 wires into
+# those pins unchecked. The sign-off counts the gate area on every layer and
+# found a Metal2 wire into an address pin at a ratio of 517. Where
+# macro_gate_layers names layers, each macro input that lacks a gate area on
+# one of them gets the one that its LEF gives, so that the antenna repair
+# treats those wires as the sign-off does.
+proc complete_macro_gate_areas {} {
+    if {![info exists ::macro_gate_layers] || ![llength $::macro_gate_layers]} {
+        return
+    }
+    set tech  [[ord::get_db] getTech]
+    set added 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![$master isBlock]} continue
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getIoType] ne "INPUT"} continue
+                set model [$mterm getDefaultAntennaModel]
+                if {$model eq "NULL" || ![llength [$model getGateArea]]} continue
+                set entries [$model getGateArea]
+                set layers [lmap entry $entries { [lindex $entry 1] getName }]
+                foreach layer $::macro_gate_layers {
+                    if {$layer ni $layers} {
+                        $model addGateAreaEntry [lindex $entries 0 0] [$tech findLayer $layer]
+                        incr added
+                    }
+                }
+            }
+        }
+    }
+    puts "macro gate areas: $added added on [join $::macro_gate_layers {, }]"
 }
 
 # Adds a constraint mode, timed at every corner of the stage.

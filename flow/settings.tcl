@@ -84,6 +84,7 @@ set adjust_upper       0.15
 set route_setup_margin 0.0
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     30
+set macro_gate_layers  {}
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------

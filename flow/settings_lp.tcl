@@ -35,3 +35,11 @@ set sram_offset        0.30
 # same edges at the ports and at the roots (place_detail.tcl).
 set port_buffers_at_pins 1
 set root_input_buffer  sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The SRAM inputs' gate areas count on Metal1 and Metal2 too, as the
+# sign-off counts them (common.tcl).
+set macro_gate_layers  {Metal1 Metal2}
