@@ -38,6 +38,14 @@ parasitics named by the make variable ``VIEW_SPEF_slow``, ``VIEW_SPEF_typical``
 or ``VIEW_SPEF_fast``, by default the final stage's copy of the extraction
 with that corner's capacitance.
 
+The timer that writes the views drives each input pin with an ideal edge and
+counts, at a multiplexer, only the edge of the input that case analysis
+selects. The sign-off drives the pin through the constraints' driving cell
+and counts the edges of every input. The two agree where the wire between a
+pin and its port buffer is short and the inputs of each clock root that case
+analysis deselects have sharp edges, as releases 1.2 and 2.0 are laid out
+(*Goldcrest-DBE specification*, sections 8.3 and 9.1).
+
 2 Pins and edges
 ================
 

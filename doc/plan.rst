@@ -622,6 +622,12 @@ South       ``scan_*`` and ``clk_scan``
 
 Signals route on Metal1 to Metal5.
 
+Every signal port meets one buffer first. In releases 1.2 and 2.0 each port
+buffer stands in the row at its pin, at the core's edge, and is held there
+wherever that edge has room within 40 um of the pin, so that the wire which
+the outside driver sees is short. A pin in front of an SRAM that stands on
+the core's edge has no such room, and placement sets its buffer.
+
 9 Clock trees
 =============
 
@@ -636,6 +642,12 @@ group at the slow corner, because input hold against the pin, SRAM input hold
 and SRAM read setup all gain from an earlier clock. The interface registers'
 offset from the mean arrival is listed as a pin-timing offset with this reason.
 The ``clk_bb`` tree is balanced as one group and holds the FIFO's port B clock.
+The root of each tree is a multiplexer beside its entry, which passes
+``clk_scan`` while ``scan_mode`` is 1. In releases 1.2 and 2.0 its select and
+``clk_scan`` inputs are each driven by a buffer beside it. A timer may count
+the edges of all three inputs into the output edge, which then sets the clock
+arrival at every register of the tree, and without these buffers those edges
+reach up to 1 ns on the select and 0.3 ns on ``clk_scan``.
 
 9.2 Insertion and skew budgets
 ------------------------------
