@@ -37,6 +37,8 @@ Run    Commit     Channels   Stage       WNS (ns)   TNS (ns)    Hold (ns)  Over-
 024    363253e    4 and 5    release
 025    990f282    5          sign-off    +0.222     0           +0.026     5      0          113,893     1,945,323
 025    990f282    4          sign-off    +0.368     0           +0.030     63     0          92,859      1,597,392
+026    dc680be    5          sign-off    +0.271     0           +0.014     3      0          113,316     1,943,593
+026    dc680be    4          sign-off    +0.145     0           +0.021     110    0          92,911      1,594,379
 =====  =========  =========  ==========  =========  ==========  =========  =====  =========  ==========  ========
 
 ``signoff.csv`` beside this table is written by the sign-off command's
@@ -63,7 +65,9 @@ fix. Runs 022 and 023 are the layouts of release 2.0, the four-channel
 derivative ``goldcrest_dbe4``, whose figures are the flow's cells and area
 and the sign-off's slack; run 022's RTL lacked the link fix. Run 024 is the clean ``make signoff`` of all
 four releases. Run 025 is releases 1.2 and 2.0 laid out again with the mend
-of the link's reset handling and signed off, one row each. Overflow counts gcell edges
+of the link's reset handling and signed off, one row each, and run 026 is
+both laid out again with their port buffers at their pins and buffered clock
+roots and signed off, one row each. Overflow counts gcell edges
 one track over the adjusted capacity, each with free tracks left.
 
 RTL freeze
