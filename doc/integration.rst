@@ -365,6 +365,11 @@ Check                          Result
 ``check-views-fault``          Passed, each fault found
 =============================  ==========================================================
 
+On the layouts of releases 1.2 and 2.0 of run 026 (commit ``dc680be``), the
+Liberty check compared 865 to 879 and 739 to 744 port paths at the three
+corners against the sign-off's port slacks, with every modulator port within
+4 ps and none beyond 20 ps.
+
 The views leave out the following:
 
 - The Liberty views model the functional mode only. Shift mode is timed from

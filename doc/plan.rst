@@ -947,9 +947,9 @@ SRAM clock pins, up to 0.09 ns ahead of the interface registers. A lead of
 modulator inputs, which toggle every cycle, and took the power to 198.14 mW.
 Release 1.2 therefore gives the SRAM clock pins a lead of their own of
 0.30 ns (``sram_offset`` in ``flow/settings_lp.tcl``), which their read slack
-of about 0.9 ns affords, and keeps 0.40 ns for the interface registers. That
-layout gives 0.539 ns at the slow corner, with the early group 0.393 ns ahead,
-and 195.93 mW. A gate's clock
+of about 0.9 ns affords, and keeps 0.40 ns for the interface registers. The
+layout with its port buffers at their pins (run 026) gives 0.568 ns at the
+slow corner, with the early group 0.420 ns ahead, and 196.55 mW. A gate's clock
 arrives 0.5 to 0.8 ns ahead of its registers, so its enable has that much less
 time than a register path. The enables come from one register through one or
 two gates (``decim_phase``, the write strobe, the packer's sample time), and
@@ -1164,6 +1164,8 @@ write side to about 2.36 + 0.80 = 3.16 mm, against 4.36 mm in release 1.0, so
 the insertion has more room to the 3.0 ns limit than the offset needs, and
 the hold budget of section 10 still rests on an early group about 0.4 ns
 ahead. The offset therefore stays at 0.40 ns. The final layout gives a
-``clk_mod`` skew of 0.534 ns and an insertion of 2.187 ns at the slow corner,
-with the early group 0.412 ns ahead (``make CHANNELS=4 check-clocks``,
-run 025).
+``clk_mod`` skew of 0.599 ns and an insertion of 2.242 ns at the slow corner,
+with the early group 0.439 ns ahead (``make CHANNELS=4 check-clocks``,
+run 026), 1 ps under the limit: the early group came out 0.039 ns further
+ahead than its offset, and the main group's latest registers, in the link's
+``clk_mod`` side, 0.118 ns after its mean.
