@@ -108,6 +108,11 @@ Spare cells                        none                                  96 grou
 Final DEF MD5                      ``04759bced93e68f55e55a9d84b95716d``  ``4feef5afcfe67162ff4fb66bc821208c``
 =================================  ====================================  ====================================
 
+A clean ``make ci`` of commit ``7c1ca3d`` with an empty home folder passed
+in 1,398 s; its baseline step found the three five-channel final DEFs equal
+to ``runs/def_md5.txt``, and its build of release 2.0, on eight layout
+threads where the signed-off one had seven, gave the same final DEF.
+
 Release 2.0's overflow lies, as in runs 023 and 025, in the margin between
 the core's east edge and the die's in front of the FIFO halves, and
 detailed routing closed it.
