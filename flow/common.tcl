@@ -41,11 +41,10 @@ proc load_stage {db {mode func}} {
 
 # The SRAMs' LEFs give the gate area of each input for Metal3 alone, and the
 # layout tool's antenna check then leaves the Metal1 and Metal2 wires into
-# those pins unchecked. The sign-off counts the gate area on every layer and
-# found a Metal2 wire into an address pin at a ratio of 517. Where
-# macro_gate_layers names layers, each macro input that lacks a gate area on
-# one of them gets the one that its LEF gives, so that the antenna repair
-# treats those wires as the sign-off does.
+# those pins unchecked, while the sign-off counts the gate area on every
+# layer. Where macro_gate_layers names layers, each macro input that lacks a
+# gate area on one of them gets the one that its LEF gives, so that the
+# antenna repair treats those wires as the sign-off does.
 proc complete_macro_gate_areas {} {
     if {![info exists ::macro_gate_layers] || ![llength $::macro_gate_layers]} {
         return
